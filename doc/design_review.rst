@@ -30,8 +30,10 @@ plusargs (see the verification plan).
      - An offer runs past the tail of packet A and sends the head of packet B
        to A's output.
      - high
-     - The request counts only the current packet's flits up to its tail. The
-       next packet is offered once the request shows it.
+     - The request counts only the current packet's flits up to its tail, and
+       carries the next packet's count, tail and route apart. The allocator
+       serves the next packet only once its in-flight grants cover the
+       counted tail.
      - ``+test=packets`` (back-to-back packets to different outputs on one
        VC); the pipeline Murphi model
    * - 3

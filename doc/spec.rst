@@ -27,8 +27,8 @@ Sizes
      - derivation
    * - V (``NUM_VCS``)
      - 6
-     - sizing parameter, 4 to 8 allowed; V = 6 meets the throughput target in
-       the model and keeps each level under its ceiling (see Model results)
+     - sizing parameter, 4 to 8 allowed; V = 6 is the smallest count that
+       meets the throughput target in the model (see Model results)
    * - R (rows per VC per bank)
      - 10
      - floor(64 / V)
@@ -176,6 +176,11 @@ connects them to the ``P_*`` ports of the router.
      - out
      - 8 per VC
      - rank key: ratio (7:4), age (3:0)
+   * - ``req_next_count``, ``req_next_tail``, ``req_next_route``
+     - out
+     - 5, 1, 3 per VC
+     - the same for the packet after the current one, while the current
+       packet's tail is counted (else 0)
    * - ``win_add``
      - out
      - 3 per VC
@@ -295,6 +300,9 @@ For each VC the request unit registers, at the partition edge:
   does not saturate.
 * ``req_route``: the output of the current packet, computed from its head flit.
 * ``req_key``: the rank key.
+* ``req_next_count``, ``req_next_tail``, ``req_next_route``: the same three
+  fields for the next packet, given only while ``req_tail`` is set. The next
+  packet's count is 0 while its head has not reached the window.
 
 The route is dimension order: x first, then y, with x increasing to the east
 and y to the north. A head flit's bits [2:0] give the destination x, [5:3] the
@@ -356,46 +364,55 @@ The allocator is at the top, in rclk. Its state, updated at every SA edge:
      - 1 + 3
      - the output VC is held by a packet, and the input that holds it
 
-AI registers the requests. KC then does all the key comparisons, which do not
-depend on the allocator's state:
+AI registers the requests. In the allocator, the packet that a VC's next grant
+serves is its current packet, or, once the in-flight grants cover the current
+packet's counted tail, the next packet::
+
+    served = (tail and inflight >= count and next_count > 0)
+             ? next packet, with next_count - (inflight - count) flits left
+             : current packet, with count - inflight flits left
+
+Its route is the one the candidate choice and the pick use. KC then does all
+the key comparisons, which do not depend on the allocator's state:
 
 1. For each VC number, the six inputs' keys are compared pairwise (15
    comparators). The candidate of output VC (o, v) is its lock owner if it is
-   locked, else the best-ranked input whose VC v routes to o with a non-zero
-   count. The lock state used is the one of the cycle before.
+   locked, else the best-ranked input whose VC v has a served packet routed to
+   o with flits left. The lock state used is the one of the cycle before.
 2. At each output, the keys of its V candidates are compared pairwise (15
    comparators), giving their rank order. Ties go to the lower input index,
    then to the lower VC number.
-3. For each input, the offer cap: 2 if its VCs with a non-zero count route to
-   two or more outputs, else 4.
-4. For each input, the lane split. Only VCs that had credits and a free or
-   owned output VC in the state of the cycle before are eligible. Each eligible
-   VC, in rotating order from a pointer that advances every cycle, gets the
-   lanes it would be offered, up to the four lanes of the input. The rotation
-   gives every eligible VC lanes within V cycles, and VCs without credits never
-   hold lanes.
+3. For each input, the offer cap: 2 if its VCs with flits left route to two or
+   more outputs, else 4.
+4. For each input, the lane split. A VC is eligible only if it is the
+   candidate of its output VC, and its output VC had credits and was free or
+   owned by the input in the state of the cycle before. The eligible VCs, in
+   rotating order from a pointer that advances every cycle, each get
+   ``min(cap, flits left - lanes, window + win_add - lanes, credit)`` lanes,
+   up to the four lanes of the input, where ``lanes`` is what the previous KC
+   gave the VC for the SA in progress. The rotation gives every eligible VC
+   lanes within V cycles, and VCs without credits never hold lanes.
 
 That is 15V + 3V(V-1) = 180 comparators of 8 bits at V = 6.
 
 SA makes the pick and the state update in one cycle. At output o the candidate
-of output VC v, from input p, is dropped if the lock changed since KC. Its
-offer is::
+of output VC v, from input p, is dropped if the lock changed since KC, unless
+the change is that p itself took the lock at the previous edge. It is also
+dropped if its served packet no longer routes to o. Its offer is::
 
-    e = min(cap(p), count(p,v) - inflight(p,v), window(p,v), credit(o,v), lanes(p,v))
+    e = min(cap(p), flits left(p,v), window(p,v), credit(o,v), lanes(p,v))
 
 and the candidates take sub-channels in rank order, each ``min(e, 4 - S)`` where
 S is the sum of the offers of the candidates ranked above it. A grant of a head
 locks the output VC to its input; a grant that reaches the counted tail frees
 it. The allocator subtracts its in-flight grants before it applies the cap, so
-the request's lag costs no throughput.
+the request's lag costs no throughput. The sum used for the next packet can be
+registered at KC, so the early next head adds one 2-to-1 choice to the loop.
 
 XS then turns the registered grants into crossbar selects: output o's
 sub-channel s takes lane ``base + (s - S)`` of the granted input, numbered as the
 partition numbers its lanes, and mapped to the input's place among o's
 crossbar inputs.
-
-A packet's next head is offered only once the request shows it, three cycles
-after its tail was granted. The other VCs of the input fill the gap.
 
 AHB slave
 =========
@@ -428,4 +445,43 @@ partition, and every clock gate (``scoter_clock_gate``) passes the clock while
 Model results
 =============
 
-To be filled from the cycle-level model and the Murphi models.
+The cycle-level model (Scoter-RTR allocation model, in model/) runs the rules
+above with the real pipeline lag, head windows and write queues. Under uniform
+random traffic at saturation with 4-flit packets, and with equal numbers of 1-
+and 9-flit packets, it gives (flits per output per cycle):
+
+.. list-table::
+   :header-rows: 1
+
+   * - V
+     - uniform 4-flit
+     - 1/9 mix
+   * - 4
+     - 2.55
+     - 2.39
+   * - 5
+     - 2.78
+     - 2.66
+   * - 6
+     - 2.93
+     - 2.80
+   * - 7
+     - 3.02
+     - 2.91
+   * - 8
+     - 3.06
+     - 2.97
+
+V = 6 is the smallest count that meets 2.8 with both patterns. Three of the
+rules above came from the model's traces, because the first form of the rules
+gave only 1.78 at V = 6: a candidate is kept when it took the lock itself at
+the previous edge, only candidates get lanes and the lane estimate nets out the
+SA in progress, and the next packet is served early. Grants cancelled after SA
+(the other way of keeping the four-lane trim out of the loop) gave at best 2.80
+and 2.58, need give-back logic in front of the loop's registers, and reorder
+flits unless every later grant of the VC is cancelled too, so they are not
+used.
+
+One VC alone sends 2.00 flits a cycle within long packets with D = 6. With
+4-flit packets it sends 1.50. The write queues reach exactly floor(3V/4) entries with all VCs in
+step, so that depth is both needed and enough.
