@@ -1,0 +1,7 @@
+# Picture command for the top's layout stages (flow/scoter_rtr/top.mk)
+
+# The layout tool draws no pictures, so OpenROAD draws them from the DEF.
+PICTURE := openroad
+
+# $(call picture_run,SCRIPT,LOG)
+picture_run = env QT_QPA_PLATFORM=offscreen $(PICTURE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
