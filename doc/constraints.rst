@@ -1,0 +1,174 @@
+======================
+Scoter-RTR constraints
+======================
+
+Each level has two modes. In the functional mode rclk runs at 1111 ps and hclk
+at 2500 ps, and ``scan_en`` and ``test_mode`` are held at 0. In the shift mode
+every clock port runs at 10 ns from the tester, and both are held at 1. The
+constraints are in picoseconds and femtofarads, as the ASAP7 libraries are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level
+     - mode
+   * - ``constraints/scoter_rtr.sdc``
+     - ``scoter_rtr``
+     - functional
+   * - ``constraints/scoter_rtr_shift.sdc``
+     - ``scoter_rtr``
+     - shift
+   * - ``constraints/scoter_port.sdc``
+     - ``scoter_port``
+     - functional
+   * - ``constraints/scoter_port_shift.sdc``
+     - ``scoter_port``
+     - shift
+
+Both levels use the specification's margins: setup uncertainty of 30 ps on
+rclk and 75 ps on hclk and in shift, 5 ps of hold uncertainty, derates of 5%
+early and late on cells and nets, and 10% on the register file, whose view is
+typical only. Transition is limited to 140 ps on data and 100 ps on clocks.
+Every input is driven by a BUFx4 and every port delay counts from the mean
+clock arrival at the registers, so a budget keeps its meaning once the clock
+tree is built.
+
+Router ports
+============
+
+The router's budgets are the specification's. They count from the neighbour
+or the fabric, so the router keeps the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ps)
+     - note
+   * - ``n_*``, ``e_*``, ``s_*``, ``w_*``
+     - rclk
+     - 610
+     - mesh links, the neighbour is a tile away
+   * - ``core_*``, ``llc_*``
+     - rclk
+     - 450
+     - core and LLC ports
+   * - ``ahb_*``, ``hrst_n``
+     - hclk
+     - 1000
+     - ``hrst_n`` is released on hclk by the fabric
+   * - ``tile_x``, ``tile_y``
+     - rclk
+     - 200
+     - static straps of the tile
+   * - ``scan_in``, ``scan_out``
+     - rclk, hclk (bit 52)
+     - 300
+     - chain ends
+
+Outputs are loaded with 5 fF. The raw ``rrst_n`` has no register between the
+pin and the link output gates, so it is bounded from the pin to the
+neighbour's capture at one period. The clocks are asynchronous, and every
+crossing passes a ``scoter_sync`` handshake whose data is held until the
+request is seen. Each crossing is therefore bounded to one rclk period with
+``set_max_delay -ignore_clock_latency``, and its hold check is removed. We do
+not use clock groups, because they would remove the bound as well.
+
+Partition ports
+===============
+
+Every path between a partition and the top or another partition starts and
+ends at a register, so the partition's budgets follow from the top's
+floorplan. A register-to-register path has 1081 ps (one period less the setup
+uncertainty). We share it between the partition, the top's wiring and the far
+end, and the partition's port delay is everything that lies outside its pin.
+
+Two figures set the top's share. Repeated wiring on M6 and M7 costs about
+0.5 ps per um at SS (a repeater every 140 um, which also keeps the transition
+under 100 ps). The longest lane, from N to E, crosses about 490 um, and
+requests and grants travel at most about 300 um between a partition's edge and
+the allocator at the knee. The link edges face the die edge, and the corner
+escapes of S, N and Core add up to about 200 um to the router's port buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - outside (ps)
+     - inside (ps)
+     - derivation
+   * - ``link_in_*`` data, ``link_out_credit*``
+     - in
+     - 720
+     - 361
+     - the mesh budget of 610 ps, the router's port buffer and up to 200 um of
+       the ring
+   * - ``link_out_*`` data, ``link_in_credit*``
+     - out
+     - 720
+     - 361
+     - the same path in the other direction
+   * - ``lane_*``
+     - out
+     - 880
+     - 201
+     - the lane register drives the pin; 250 ps of top wiring and the far
+       partition's crossbar column take the rest
+   * - ``xbar_valid``, ``xbar_vc``, ``xbar_tail``, ``xbar_data``
+     - in
+     - 450
+     - 631
+     - 201 ps in the sending partition and 250 ps for 490 um of top wiring
+   * - ``xbar_select*``, ``grant_count``
+     - in
+     - 300
+     - 781
+     - the allocator's register and up to 300 um of top wiring
+   * - ``req_*``, ``win_add``, ``credit_return``
+     - out
+     - 830
+     - 251
+     - registered at the partition edge and registered again on arrival at
+       the allocator (AI)
+   * - ``rx_flits``, ``tx_flits``
+     - out
+     - 830
+     - 251
+     - registered, counted on rclk in the AHB slave at the knee
+   * - ``cfg_weight``, ``cfg_shift``, ``reset_in``, ``tile_x``, ``tile_y``
+     - in
+     - 300
+     - 781
+     - rclk registers of the AHB slave and of the reset pipeline at the knee,
+       or the tile's static straps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 300, 830
+     - 781, 251
+     - treated as requests and configuration
+
+The lanes show how the shares add up. A lane register in the W partition has
+201 ps to get its data to the pin, the top then has 250 ps to carry it 490 um,
+and the crossbar column in E has the remaining 631 ps to select it and set up
+the output register: 201 + 250 + 631 = 1082 ps, within a picosecond of the
+cycle's 1081 ps.
+
+Partition outputs are loaded with 10 fF, which stands for the pin and about
+50 um of wire to the top's first repeater. The raw ``rrst_n`` reaches only the
+gates on ``link_out_valid`` and ``link_in_credit``, and it is bounded like the
+router's, from the pin to the neighbour's capture at one period. The link
+output budget of 720 ps is part of that bound, so the gate keeps about 360 ps.
+
+In shift mode every port has a fifth of the 10 ns period outside, and
+``rrst_n`` is bounded to one shift period.
+
+Layout settings
+===============
+
+The layout flow repairs data transition to 100 ps at both levels, although
+the constraints allow 140 ps. The later stepping tightens the limit to
+100 ps, and the repeaters that would then be needed on the lane nets would
+exceed the instance count that its ECO may change.
