@@ -1,0 +1,55 @@
+# Technology, libraries, design and constraints of one layout stage
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set design $::env(FLOW_DESIGN)
+
+set_thread_count $::env(THREADS)
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# one corner, the slow one unless a stage names another
+# Synthesis maps to RVT and LVT. SLVT is there for timing repair alone,
+# within the specification's share of 25% of the cells.
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
+set nldm $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $nldm/fakeregfile_64x64.lib
+
+# design: the netlist at the first stage, else the stage before
+if {[info exists ::env(FLOW_INPUT)]} {
+  read_db $::env(FLOW_INPUT)
+} else {
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $design
+}
+
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+
+# Routing layers need the tracks, which the floorplan makes.
+if {[info exists ::env(FLOW_INPUT)]} {
+  set_routing_layers -signal $::env(FLOW_SIGNAL_LAYERS) -clock $::env(FLOW_CLOCK_LAYERS)
+}
+
+# The smallest drive strengths crowd the pins of the rows, and flops
+# without a scan twin must not come back in repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+
+# database and DEF of a finished stage
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}

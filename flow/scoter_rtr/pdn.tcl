@@ -1,0 +1,100 @@
+# scoter_rtr power grid: rails, M7 onto the partitions' M6 pins, M8 and M9 to the bumps
+
+set out $::env(TOP_BUILD)
+source [file dirname [info script]]/libraries.tcl
+read_db $out/floorplan.odb
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7 -snap_to_grid
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 1.0
+
+# The kit's default via arrays above M6 break the cut spacing rules, so every
+# connection from V6 up gets an explicit cut pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.080
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -macro -name partitions -instances {u_port_.*} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+global_connect
+
+# Bump sites on a 35 um checkerboard, so that the bumps of one rail are about
+# 50 um apart. Each bump feeds the M9 straps of its net under its 16 um pad,
+# and those strap pieces are the block's supply pins and sign-off's sources.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m9 [[ord::get_db_tech] findLayer M9]
+set die [$block getDieArea]
+set notch [[lindex [$block getObstructions] 0] getBBox]
+set bump_pitch 35.0
+set pad [expr {round(16.0 * $dbu)}]
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set term($name) [$block findBTerm $name]
+  if {$term($name) eq "NULL"} {
+    set term($name) [odb::dbBTerm_create $net $name]
+    $term($name) setSigType [$net getSigType]
+  }
+  set straps($name) {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m9} {
+        lappend straps($name) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set sources($name) {}
+}
+
+set bumps 0
+for {set i 0} {($i + 0.5) * $bump_pitch * $dbu + $pad / 2 <= [$die xMax]} {incr i} {
+  for {set j 0} {($j + 0.5) * $bump_pitch * $dbu + $pad / 2 <= [$die yMax]} {incr j} {
+    set x [expr {round(($i + 0.5) * $bump_pitch * $dbu)}]
+    set y [expr {round(($j + 0.5) * $bump_pitch * $dbu)}]
+    if {$x + $pad / 2 > [$notch xMin] && $y + $pad / 2 > [$notch yMin]} {
+      continue
+    }
+    set name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
+    incr bumps
+    foreach strap $straps($name) {
+      lassign $strap x0 x1
+      if {$x1 < $x - $pad / 2 || $x0 > $x + $pad / 2} {
+        continue
+      }
+      set pin [odb::dbBPin_create $term($name)]
+      odb::dbBox_create $pin $m9 $x0 [expr {$y - $pad / 2}] $x1 [expr {$y + $pad / 2}]
+      $pin setPlacementStatus FIRM
+      set center [expr {($x0 + $x1) / 2.0 / $dbu}]
+      foreach offset {-6.0 0.0 6.0} {
+        lappend sources($name) [format {["M9", %.3f, %.3f]} $center [expr {$y / double($dbu) + $offset}]]
+      }
+    }
+  }
+}
+puts "bump sites: $bumps"
+
+set file [open $out/power_sources.toml w]
+puts $file "\[power\]"
+foreach name {VDD VSS} {
+  puts $file "sources.$name = \[[join $sources($name) {, }]\]"
+}
+close $file
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/pdn.odb
+write_def $out/pdn.def
