@@ -163,7 +163,7 @@ AHB registers
 =============
 
 Only word transfers (HSIZE = 2) at word-aligned addresses are supported; any
-other size ends with an ERROR response. HBURST and HPROT are ignored. An
+other size, and a misaligned address, ends with an ERROR response. HBURST and HPROT are ignored. An
 address that no register decodes reads 0 and ignores writes, with an OKAY
 response.
 
@@ -204,8 +204,12 @@ response.
 
 CONFIG and WEIGHT live on hclk and respond without wait states. The new value
 reaches the allocation a few rclk cycles later. The counters live on rclk, so
-an access to one inserts wait states (HREADYOUT low) while the request crosses
-to rclk and the answer comes back.
+an access to one inserts wait states (HREADYOUT low, at most about a dozen
+hclk cycles) while the request crosses to rclk and the answer comes back. The
+counters count flits one rclk cycle after they cross the port. For six hclk
+cycles after ``hrst_n`` rises no counter access crosses, so that an answer to
+a request from before the reset is never taken; a transfer in those cycles is
+accepted and waits.
 
 Where requests meet
 ===================
@@ -229,9 +233,15 @@ Where requests meet
    * - an AHB write to CONFIG or WEIGHT while an earlier value is still being
        sent to rclk
      - the rclk side ends with the last written value
-   * - an AHB access to a flit counter while the rclk domain is in reset, or
-       when it enters reset during the access
+   * - an AHB access to a flit counter while the rclk domain is in reset
      - ERROR response, two cycles, and a write has no effect
+   * - ``rrst_n`` falls while a counter access waits
+     - the rclk side decides when it takes the request: ERROR if its logic is
+       in reset then, else OKAY, after which the reset clears the counter.
+       Since ``rrst_n`` reaches the logic four cycles late, either outcome is
+       possible
+   * - an AHB read of a flit counter in the cycle of an increment
+     - the value before the increment is returned
    * - an AHB access to CONFIG, WEIGHT or STATUS while the rclk domain is in
        reset
      - OKAY, as at any other time

@@ -485,3 +485,20 @@ used.
 One VC alone sends 2.00 flits a cycle within long packets with D = 6. With
 4-flit packets it sends 1.50. The write queues reach exactly floor(3V/4) entries with all VCs in
 step, so that depth is both needed and enough.
+
+Two Murphi models (Scoter-RTR Murphi models, in model/murphi) check the link
+and output-VC ownership protocol and the allocator pipeline at the smallest
+size at which requests collide, two inputs, one output and two VCs. Both pass:
+3.9 million states in 75 s for the link model and 56,000 states in 13 s for
+the pipeline. Writing them settled four rules that are stated above: a
+request's count is 0 only until its packet's head is in the window, a VC is
+eligible for lanes only if its output VC had a credit and was free or its own,
+a credit return and a grant on one count both apply, and the initial credits
+may start no earlier than the end of the reset-skew bound (a variant that
+starts them one cycle earlier loses a credit). The pipeline model has no flit
+arrival, banks or write queues, scales lanes and sub-channels to two, and was
+written against the first form of the lane split (each eligible VC asks for
+min(cap, count) lanes) without the early next head, so those two rules rest on
+the cycle-level model and the testbench. Dropping a candidate whose lock
+changed since KC is not reached at that size either.
+
