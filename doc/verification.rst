@@ -1,0 +1,224 @@
+==========================
+Scoter-RTR verification
+==========================
+
+The router is checked at its ports by one self-checking testbench,
+``scoter_rtr_tb`` (``tb/scoter_rtr_tb.sv``, with its link models and
+scoreboard in ``tb/scoter_tb_pkg.sv``). We wrote it from the interface
+document (Scoter-RTR interface) and the specification (Scoter-RTR
+specification), not from the RTL, so that it checks what a link partner and
+the AHB fabric are promised rather than what the RTL happens to do. The
+router is instantiated once, as ``dut``, with no parameter changed.
+
+Testbench
+=========
+
+Every port has a link partner on each side. The upstream partner keeps a
+credit count per VC, which starts at 0 after reset, and sends a flit on a VC
+only when it holds a credit for it. It can use any of the four sub-channels,
+several for one VC, and puts the earlier flit of a VC on the lower
+sub-channel. The downstream partner returns a credit a set number of cycles
+after each flit (3 unless a run changes it, with optional jitter), at most
+four a cycle, and a run can withhold the credits of any output VC to stall
+it. After an rclk reset each downstream partner returns its 40 credits per
+VC 16 cycles after its own reset ends, as the router does.
+
+The partners sample and drive the router at the falling edge of rclk. A flit
+driven there arrives at the next rising edge (its arrival edge), and a flit
+seen there left at the previous rising edge. Latencies are counted between
+these edges.
+
+The scoreboard holds the flits of every input VC in order, split by the
+output that the reference route gives them. It checks that:
+
+* every flit leaves on the output of its packet's route, on the VC of the
+  same number, with its data and tail bit unchanged;
+* flits of one input VC leave one output in order;
+* no flit of another packet comes between the head and tail of a packet on
+  an output VC;
+* the router never sends a flit on a VC for which the downstream partner has
+  not given it a credit, so it never holds more than 40 flits' worth;
+* the credits returned upstream never exceed the flits sent plus 40 per VC,
+  and none arrive while the partner is still in reset;
+* ``P_out_valid`` and ``P_in_credit`` are low at once when ``rrst_n`` falls
+  and stay low while it is low, and no link output is unknown after reset;
+* at the end of a run, after a drain, nothing is lost or duplicated, every
+  upstream partner holds 40 credits for every VC again, and every downstream
+  count adds up to 40.
+
+Every flit carries its input and VC in data bits [12:7] and a packet number
+in bits [31:13]. A head keeps the destination in bits [6:0], as the interface
+requires. The reference route follows the route table of the interface, and
+the tile position is chosen so that every output is reachable: (3, 4) in the
+directed runs and a seeded position between 1 and 6 in the others.
+
+The AHB-Lite master runs on hclk (2.5 ns against rclk's 1.111 ns, a ratio of
+2.25), drives at the falling edge and samples at the rising edge, with
+``ahb_hready`` tied to ``ahb_hreadyout``. It issues single transfers back to
+back or with idle cycles between them and random HBURST and HPROT. It checks
+that an ERROR response lasts exactly two cycles (HREADYOUT low, then high,
+with HRESP high in both), that an idle bus gets an OKAY response without wait
+states, that CONFIG and WEIGHT answer without wait states and a flit counter
+with at least one, and that HREADYOUT is high while ``hrst_n`` is low. A
+counter read during traffic must lie between the scoreboard's count 12
+cycles before the request and its count when the answer arrives. After a
+drain it must equal the scoreboard's count.
+
+Runs
+====
+
+A run is chosen by ``+test=NAME`` and ``+seed=N`` (1 by default). The
+simulator's ``+period_ns`` sets the rclk period. Every run starts with both
+resets, waits for the router's initial credits, runs its traffic, drains the
+router and prints ``BENCH PASS`` as its last line, or ``BENCH FAIL`` with the
+number of errors. A watchdog ends a run after 30,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 35 15
+
+   * - run
+     - drives
+     - checks
+     - review item
+   * - ``routes``
+     - one input at a time to every output, U-turns, core and LLC included,
+       with single and multi-flit packets; destinations on the mesh edges and
+       with bit 6 set on mesh routes; then every input to every output on
+       every VC at once
+     - route, order, integrity, credits
+     -
+   * - ``random``
+     - random traffic on all ports and VCs, packets of 1 and 9 flits, random
+       rates, sub-channels and credit delays, and random output VCs stalled
+       for 20 to 120 cycles
+     - all scoreboard checks
+     -
+   * - ``rrst``
+     - ``rrst_n`` low for 8 to 15 cycles in mid-traffic, partners leaving
+       reset 15 cycles before and after the router, flits sent in the first
+       cycle the credits allow, counter reads right after, and a second reset
+       falling during a counter read
+     - outputs forced low, no credit before a partner leaves reset, 40
+       credits back at every partner, counters read 0 after reset, the read
+       across the reset completes
+     - 6
+   * - ``hrst``
+     - ``hrst_n`` low in mid-traffic, twice, with a read and then a write in
+       the first hclk cycle after it
+     - traffic goes on, HREADYOUT high during ``hrst_n``, the first transfer
+       is accepted, CONFIG and WEIGHT back at their defaults, counters kept
+     - 6
+   * - ``ahb``
+     - every register, unmapped addresses, back-to-back writes and reads,
+       HSEL low, every wrong HSIZE, counters after traffic, counter writes,
+       accesses while ``rrst_n`` is held low
+     - defaults, read-back, wait states, two-cycle ERROR, counters against
+       the scoreboard and modulo 2^32, ERROR for counters and OKAY for
+       CONFIG, WEIGHT and STATUS during an rclk reset
+     - 6
+   * - ``latency``
+     - one packet at a time (1 and 4 flits) from every input to every output
+     - head latency at most 7 cycles
+     -
+   * - ``workload``
+     - every input sends 4-flit packets to uniformly random outputs as fast as
+       credits allow, 400 cycles of warm-up, then a 3,000-cycle window
+     - throughput at least 2.8 flits per output per cycle
+     - 3
+   * - ``bank``
+     - two VCs of one input in step (two flits each a cycle) and four VCs in
+       step (one single-flit packet each a cycle) while their outputs hold no
+       credits, then released together, then with credits trickling back
+     - no flit lost or reordered when writes and refills meet on one bank
+     - 1, 5
+   * - ``packets``
+     - two and three heads of one VC number for one output VC holding 1 to 3
+       credits, with equal keys and after one input's burst; back-to-back
+       packets of 1 to 5 flits on one VC to changing outputs, alone and under
+       load
+     - one head granted, lower input first on equal keys and the better key
+       first otherwise, credits never exceeded, packets unbroken and on their
+       own routes
+     - 2, 4
+   * - ``onevc``
+     - one VC alone sending a 700-flit packet; then a VC of weight 0 against
+       six VCs of weight 1 that keep one output busy
+     - at least 2 flits a cycle over 200 cycles; every packet of the weight-0
+       VC leaves within 400 cycles
+     - 5, 12
+   * - ``blocking``
+     - VCs 0 and 1 of S wait for N, which returns them no credits, while VC 2
+       of S sends to idle outputs, alone and under load from other inputs
+     - each spaced VC 2 packet leaves within 30 cycles of its head (60 under
+       load), nothing leaves on the blocked VCs, all drains once released
+     -
+
+Figures
+=======
+
+The ``latency`` run prints ``FIGURE head_latency_cycles N``, the largest
+number of cycles from a head's arrival edge to the edge at which it leaves,
+over packets that meet no other traffic. The specification gives 6, and the
+limit is 7.
+
+The ``workload`` run prints ``FIGURE saturation_throughput X``, the flits
+seen on all six outputs in the window divided by 6 and by the window length.
+The goal is at least 2.8. The run prints the figure and fails when the
+router gives less.
+
+Readings of the specification
+=============================
+
+Where the documents leave a choice, the testbench takes the narrowest
+reading:
+
+* Order is checked per input VC and output. Packets of one input VC that
+  go to different outputs may leave in either order.
+* ``rrst_n`` is held low for at least 8 cycles, longer than the four-cycle
+  reset pipeline, so that the router's registers are cleared before it rises.
+* The router's logic works normally from the fourth rising edge after the
+  first edge that samples ``rrst_n`` high. Link partners leave reset up to 15
+  cycles before or after that edge, and the router's first credit may come
+  one cycle earlier than 16 cycles after it.
+* A counter access that is under way when ``rrst_n`` falls may end with
+  ERROR, or with OKAY when the answer left rclk before the reset reached the
+  logic. An OKAY count may include the flits that the logic still moved
+  behind the forced-low outputs (four a cycle for five cycles).
+* Only the defined register bits are compared (CONFIG [2:0], WEIGHT [23:0],
+  STATUS [1:0]). A transfer of the wrong size must end in ERROR, and its
+  effect on the register is not checked.
+* With equal keys the lower input wins an output VC. Two heads have equal
+  keys when their VCs have the same waiting count and have never sent. A VC
+  that has just sent 40 flits ranks below one that has sent nothing under the
+  default smoothing shift, and ties with it under shift 0.
+* One VC alone must send at least 2 flits a cycle, measured as at least 396
+  flits in 200 cycles inside one packet. Back-to-back packets of one VC pay
+  the gap between a tail and the next head, so only spaced packets get the
+  30-cycle bound of the ``blocking`` run.
+
+Running
+=======
+
+The sign-off command builds the bench in Verilator and runs the list below
+from the repository root. The same files run in the four-state simulator
+(see ``tools/``) with the RTL file list, the testbench package and the
+testbench. A gate or RTL simulation needs a model of the clock gate cell
+``ICGx1_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+   * - ``+test=routes``
+   * - ``+test=random +seed=1``
+   * - ``+test=rrst +seed=1``
+   * - ``+test=hrst +seed=1``
+   * - ``+test=ahb +seed=1``
+   * - ``+test=latency``
+   * - ``+test=workload``
+   * - ``+test=bank``
+   * - ``+test=packets +seed=1``
+   * - ``+test=onevc +seed=1``
+   * - ``+test=blocking +seed=1``
+   * - ``+test=random +seed=2``
