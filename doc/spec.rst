@@ -406,8 +406,11 @@ and the candidates take sub-channels in rank order, each ``min(e, 4 - S)`` where
 S is the sum of the offers of the candidates ranked above it. A grant of a head
 locks the output VC to its input; a grant that reaches the counted tail frees
 it. The allocator subtracts its in-flight grants before it applies the cap, so
-the request's lag costs no throughput. The sum used for the next packet can be
-registered at KC, so the early next head adds one 2-to-1 choice to the loop.
+the request's lag costs no throughput. The served packet is chosen at KC, and
+its flits left and tail are registered there, so the early next head adds
+nothing to the SA loop. This is exact because the lane estimate already nets
+out the grant in progress: a VC whose grant in progress finishes its current
+packet gets no lanes for the next SA.
 
 XS then turns the registered grants into crossbar selects: output o's
 sub-channel s takes lane ``base + (s - S)`` of the granted input, numbered as the

@@ -3,8 +3,10 @@
 // AI registers the requests of all input VCs. KC picks one candidate per
 // output VC, ranks the candidates of each output and splits each input's four
 // lanes among its candidates, none of which depends on this cycle's grants.
-// SA then makes the pick and updates credits, window counts, in-flight grants
-// and locks in one cycle, and XS turns the grants into crossbar selects.
+// A VC whose in-flight grants cover its counted tail is served from its next
+// packet, with that packet's route. SA then makes the pick and updates
+// credits, window counts, in-flight grants and locks in one cycle, and XS
+// turns the grants into crossbar selects.
 module scoter_alloc
   import scoter_pkg::*;
 (
@@ -14,6 +16,9 @@ module scoter_alloc
   input  logic [6*6-1:0]       req_tail,
   input  logic [6*18-1:0]      req_route,
   input  logic [6*48-1:0]      req_key,
+  input  logic [6*30-1:0]      req_next_count,
+  input  logic [6*6-1:0]       req_next_tail,
+  input  logic [6*18-1:0]      req_next_route,
   input  logic [6*18-1:0]      win_add,
   input  logic [6*18-1:0]      credit_return,
   output logic [6*18-1:0]      grant_count,
@@ -29,12 +34,16 @@ module scoter_alloc
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                       request_tail;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][ROUTE_BITS-1:0]       request_route;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][KEY_BITS-1:0]         request_key;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][COUNT_BITS-1:0]       request_next_count;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0]                       request_next_tail;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][ROUTE_BITS-1:0]       request_next_route;
   logic [NUM_VCS-1:0]                                      rotation;
   logic [NUM_VCS-1:0][NUM_VCS-1:0]                         rotation_ahead;
 
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][GRANT_BITS-1:0]       window_add;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][GRANT_BITS-1:0]       returned;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                       waiting;
+  logic [NUM_PORTS-1:0][NUM_VCS-1:0][ROUTE_BITS-1:0]       served_route;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                       is_candidate;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                       route_credit;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][NUM_SUBCHANNELS-1:0]  offer;
@@ -72,10 +81,16 @@ module scoter_alloc
       request_count <= '0;
       request_tail <= '0;
       request_route <= '0;
+      request_next_count <= '0;
+      request_next_tail <= '0;
+      request_next_route <= '0;
     end else begin
       request_count <= req_count;
       request_tail <= req_tail;
       request_route <= req_route;
+      request_next_count <= req_next_count;
+      request_next_tail <= req_next_tail;
+      request_next_route <= req_next_route;
     end
   end
 
@@ -118,7 +133,7 @@ module scoter_alloc
         has_credit_by_vc[v][n] = has_credit[n][v];
         key_by_vc[v][n] = request_key[n][v];
         waiting_by_vc[v][n] = waiting[n][v];
-        route_by_vc[v][n] = request_route[n][v];
+        route_by_vc[v][n] = served_route[n][v];
         route_credit[n][v] = route_credit_by_vc[v][n];
         for (int p = 0; p < NUM_PORTS; p++) begin
           output_candidate_next[n][v][p] = candidate_next[v][n][p];
@@ -164,12 +179,16 @@ module scoter_alloc
       .count(request_count[p]),
       .route(request_route[p]),
       .tail(request_tail[p]),
+      .next_count(request_next_count[p]),
+      .next_route(request_next_route[p]),
+      .next_tail(request_next_tail[p]),
       .win_add(window_add[p]),
       .candidate(is_candidate[p]),
       .route_credit(route_credit[p]),
       .rotation_ahead(rotation_ahead),
       .grant(grant[p]),
       .waiting(waiting[p]),
+      .served_route(served_route[p]),
       .offer(offer[p]),
       .finish(finish[p]),
       .grant_count(granted[p]),

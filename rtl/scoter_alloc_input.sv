@@ -6,6 +6,7 @@
 // limited again by the exact window count and remaining flits, and the
 // granted flits are taken off the window count. The request lags three grants
 // behind: the KC remainder takes off two of them and SA the one just made.
+// Once those two cover the counted tail, KC serves the next packet instead.
 module scoter_alloc_input
   import scoter_pkg::*;
 (
@@ -14,12 +15,16 @@ module scoter_alloc_input
   input  logic [NUM_VCS-1:0][COUNT_BITS-1:0]        count,
   input  logic [NUM_VCS-1:0][ROUTE_BITS-1:0]        route,
   input  logic [NUM_VCS-1:0]                        tail,
+  input  logic [NUM_VCS-1:0][COUNT_BITS-1:0]        next_count,
+  input  logic [NUM_VCS-1:0][ROUTE_BITS-1:0]        next_route,
+  input  logic [NUM_VCS-1:0]                        next_tail,
   input  logic [NUM_VCS-1:0][GRANT_BITS-1:0]        win_add,
   input  logic [NUM_VCS-1:0]                        candidate,
   input  logic [NUM_VCS-1:0]                        route_credit,
   input  logic [NUM_VCS-1:0][NUM_VCS-1:0]           rotation_ahead,
   input  logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0]   grant,
   output logic [NUM_VCS-1:0]                        waiting,
+  output logic [NUM_VCS-1:0][ROUTE_BITS-1:0]        served_route,
   output logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0]   offer,
   output logic [NUM_VCS-1:0][NUM_SUBCHANNELS:1]     finish,
   output logic [NUM_VCS-1:0][GRANT_BITS-1:0]        grant_count,
@@ -39,6 +44,12 @@ module scoter_alloc_input
   logic [NUM_VCS-1:0][LEFT_BITS-1:0]            left_count;
   logic [NUM_VCS-1:0]                           tail_held;
 
+  logic [NUM_VCS-1:0][GRANT_BITS:0]             unseen;
+  logic [NUM_VCS-1:0][COUNT_BITS+1:0]           current_left;
+  logic [NUM_VCS-1:0][COUNT_BITS+1:0]           next_left;
+  logic [NUM_VCS-1:0][COUNT_BITS+1:0]           served_left;
+  logic [NUM_VCS-1:0]                           serve_next;
+  logic [NUM_VCS-1:0]                           served_tail;
   logic [NUM_VCS-1:0][COUNT_BITS:0]             remaining;
   logic [NUM_PORTS-1:0]                         busy;
   logic [NUM_SUBCHANNELS-1:0]                   cap;
@@ -59,13 +70,23 @@ module scoter_alloc_input
   logic [NUM_VCS-1:0][WINDOW_BITS-1:0]          window_next;
   logic [1:0]                                   lanes_below;
 
-  // KC: flits left after the two grants the request has not seen
+  // KC: served packet, after the two grants the request has not seen
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
-      remaining[v] = {1'b0, count[v]} - (COUNT_BITS + 1)'(grant_count[v]) - (COUNT_BITS + 1)'(inflight[v]);
-      if (remaining[v][COUNT_BITS]) begin
-        remaining[v] = '0;
+      unseen[v] = (GRANT_BITS + 1)'(grant_count[v]) + (GRANT_BITS + 1)'(inflight[v]);
+      current_left[v] = (COUNT_BITS + 2)'(count[v]) - (COUNT_BITS + 2)'(unseen[v]);
+      next_left[v] = (COUNT_BITS + 2)'(count[v]) + (COUNT_BITS + 2)'(next_count[v]) - (COUNT_BITS + 2)'(unseen[v]);
+      serve_next[v] = tail[v] && next_count[v] != '0 && (current_left[v][COUNT_BITS+1] || current_left[v] == '0);
+      if (serve_next[v]) begin
+        served_left[v] = next_left[v];
+        served_route[v] = next_route[v];
+        served_tail[v] = next_tail[v];
+      end else begin
+        served_left[v] = current_left[v];
+        served_route[v] = route[v];
+        served_tail[v] = tail[v];
       end
+      remaining[v] = served_left[v][COUNT_BITS+1] ? '0 : served_left[v][COUNT_BITS:0];
       waiting[v] = remaining[v] != '0;
     end
   end
@@ -75,7 +96,7 @@ module scoter_alloc_input
     busy = '0;
     for (int v = 0; v < NUM_VCS; v++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
-        if (waiting[v] && route[v] == ROUTE_BITS'(o)) begin
+        if (waiting[v] && served_route[v] == ROUTE_BITS'(o)) begin
           busy[o] = 1'b1;
         end
       end
@@ -124,11 +145,16 @@ module scoter_alloc_input
       for (int v = 0; v < NUM_VCS; v++) begin
         left_count[v] <= remaining[v] > (COUNT_BITS + 1)'(2**LEFT_BITS - 1) ? '1 : LEFT_BITS'(remaining[v]);
       end
-      tail_held <= tail;
+      tail_held <= served_tail;
     end
   end
 
   // SA: flits left after the grant just registered
+  //
+  // SA keeps the packet that KC chose and needs no choice of its own. A VC
+  // whose grant in progress finishes its packet gets no lanes for the next SA,
+  // because the estimate nets those lanes out, so the served packet could only
+  // move on, or change its route, at SA for a VC that cannot be granted.
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       for (int s = 0; s <= NUM_SUBCHANNELS; s++) begin
@@ -204,8 +230,12 @@ module scoter_alloc_input
       else $error("window count of VC %0d above the window depth", v);
 
     request_covers_inflight: assert property (@(posedge rclk) disable iff (reset)
-      (COUNT_BITS + 1)'(count[v]) >= (COUNT_BITS + 1)'(grant_count[v]) + (COUNT_BITS + 1)'(inflight[v]))
+      (COUNT_BITS + 2)'(count[v]) + (tail[v] ? (COUNT_BITS + 2)'(next_count[v]) : '0) >= (COUNT_BITS + 2)'(unseen[v]))
       else $error("request of VC %0d shows fewer flits than are in flight", v);
+
+    lanes_within_served_packet: assert property (@(posedge rclk) disable iff (reset)
+      lanes[v] == '0 || left[v][0])
+      else $error("VC %0d holds lanes after its served packet is granted", v);
 
     grant_within_lanes: assert property (@(posedge rclk) disable iff (reset)
       (grant[v] & ~lanes[v]) == '0)
