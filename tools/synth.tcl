@@ -32,6 +32,12 @@ foreach line [split [read $list] \n] {
 close $list
 set options [list -top $top]
 foreach box $::env(SYNTH_BLACKBOXES) { lappend options -blackbox $box }
+
+# Kept modules are built in place and written flat, with every cell named
+# after its instance path, so that layout can hold a module in a region.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
+}
 read_rtl {*}$options {*}$files
 
 # Registers pair by name with the RTL and keep their polarity, so that the
@@ -49,4 +55,4 @@ report_results > $reports/results.rpt
 report_cell_usage > $reports/cells.rpt
 report_design_area > $reports/area.rpt
 report_checks -path_count 20 > $reports/paths.rpt
-write_netlist $netlist
+write_netlist -flat -paths $netlist

@@ -11,14 +11,16 @@ EQUIV ?= eqcheck
 
 SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 
-# $(call run_synthesis,TOP,FILE LIST,SDC,NETLIST,MACRO LIBERTY,BLACK BOXES)
+# $(call run_synthesis,TOP,FILE LIST,SDC,NETLIST,MACRO LIBERTY,BLACK BOXES,KEPT MODULES)
 run_synthesis = SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_NETLIST=$(4) \
-	SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOXES="$(6)" THREADS=$(THREADS) \
+	SYNTH_MACRO_LIBS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_KEEP_MODULES="$(7)" THREADS=$(THREADS) \
 	$(SYNTH) --run-record $(dir $(4))run.json $(SYNTH_SCRIPT) > $(dir $(4))synth.log 2>&1 && \
 	grep -h "FLOW-040" $(dir $(4))synth.log
 
 # $(call run_layout,SCRIPT,LOG)
-run_layout = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+LAYOUT_SETTINGS := $(TOOLS_DIR)/layout.tcl $(TOOLS_DIR)/routed_repair.tcl
+run_layout = FLOW_TOOL_SETTINGS=$(TOOLS_DIR)/layout.tcl FLOW_ROUTED_REPAIR=$(TOOLS_DIR)/routed_repair.tcl \
+	$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call run_simulation,FILE LIST,TOP,SEED,LOG)
 run_simulation = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1

@@ -1,7 +1,11 @@
-# Picture command for the top's layout stages (flow/scoter_rtr/top.mk)
+# Picture command and layout settings for the top's stages (flow/scoter_rtr/top.mk)
 
 # The layout tool draws no pictures, so OpenROAD draws them from the DEF.
 PICTURE := openroad
 
 # $(call picture_run,SCRIPT,LOG)
 picture_run = env QT_QPA_PLATFORM=offscreen $(PICTURE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+# settings of the layout tool for the top's stages
+TOP_TOOL_SETTINGS := $(TOOLS_DIR)/top_layout.tcl
+export TOP_TOOL_SETTINGS

@@ -1,0 +1,8 @@
+# laypnr settings for the top's layout stages, sourced after layout.tcl
+
+# The default estimate leads a wire round every area where all layers of one
+# direction are closed, which at the top took the lane trunks and their
+# repeaters down the 20 um rings. M7 is open upright over the partitions, and
+# the estimate by gcell centres keeps the trunks over them, with the
+# repeaters in the channels.
+set_global_route_estimate centers
