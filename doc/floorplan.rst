@@ -11,9 +11,10 @@ run from the repository root with ``make -f flow/scoter_rtr/top.mk groute``.
 They read the partition's size from its abstract, so every figure below
 follows from the partition size and the margins in the first table.
 
-The figures below are from the first placed abstract of the partition
-(170.694 x 86.670 um) and the first synthesized top netlist. They rest on
-placement-based views and are estimates.
+The top routes signals on M2 to M7. Over a partition it may use M7 alone,
+which runs upright, so everything that passes over a partition runs
+vertically on M7, and everything that runs across does so in the channels and
+rings. The pin plan and the outline below follow from that.
 
 Margins
 =======
@@ -37,6 +38,30 @@ Margins
      - 45
      - allocator and AHB slave, as wide as a partition
 
+Partition outline
+=================
+
+The partition's core holds its netlist at 46% utilization with an aspect of
+2.5, and its rows and sites are rounded to 4 past a multiple of 8. In run
+004g this gave 185.112 x 76.680 um. Two reasons set the shape:
+
+* The lanes of all six partitions (1,656 nets) pass over every partition of
+  the left column on M7, so the partition's width sets the vertical tracks of
+  a column. At 185 um a column has 2,890 M7 tracks.
+* The 1,380 crossbar inputs and the 276 lane outputs share the bottom edge,
+  one M5 pin every 2.3 tracks. At the earlier 168 um they took every second
+  track of the edge.
+
+The rounding puts both the width and the height 24 nm past a multiple of the
+48 nm pitch of M4 and M5. The partition's pins lie on its own tracks, 12 nm
+past the 48 nm grid, and a mirror takes a pin at x to W - x. With W = 48m + 24
+a pin at 12 + 48k lands at 12 + 48(m - k), again on a track, so a copy in any
+orientation has its pins on the top's tracks once its origin is on the 48 nm
+grid. The side pins use M4 alone, because M4 and M6 tracks are offset
+unlike (12 and 16 nm) and no origin puts both on the grid after an MX mirror.
+``check_tracks.tcl`` checks every pin of every copy after the partitions are
+placed and stops the floorplan if one is off track.
+
 Outline
 =======
 
@@ -45,28 +70,31 @@ With a partition of width W and height H, the die is
 * width = 20 + W + 15 + W + 20 = 2W + 55
 * height = 40 + H (S) + 15 + H (W) + 15 + 45 (knee band) + 15 + H (LLC) + 15 + H (N) + 20 = 4H + 165
 
-and each coordinate is rounded up to the site grid (0.054 um in x, one row
-of 0.270 um in y). The inner edge of the vertical arm lies 20 um right of the
-left column, and the inner edge of the horizontal arm 40 um above Core.
+The partition origins are rounded to the 48 nm grid, up for a ring and down
+for a channel, so no channel is wider than 15 um and the rings are a few
+nanometres over their width. The die is rounded up to the site grid (0.054
+um in x, one row of 0.270 um in y). The inner edge of the vertical arm lies
+20 um right of the left column, and the inner edge of the horizontal arm
+40 um above Core.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - plan (W = 140, H = 70)
-     - as built (W = 170.694, H = 86.670)
+     - as built (W = 185.112, H = 76.680)
    * - die
      - 335 x 445 um
-     - 396.468 x 512.460 um
+     - 425.250 x 471.960 um
    * - inner edge of the vertical arm
      - x = 180
-     - x = 210.708
+     - x = 225.180
    * - inner edge of the horizontal arm
      - y = 235
-     - y = 268.650
+     - y = 248.400
    * - notch
      - 155 x 210 um, 21.8% of the box
-     - 185.760 x 243.810 um, 22.3% of the box
+     - 200.070 x 223.560 um, 22.3% of the box
 
 The notch has no rows, a placement blockage and a routing obstruction on M1
 to M9. The row just below the notch is removed too, because its upper rail
@@ -75,8 +103,8 @@ would lie on the notch edge and be cut off from the grid.
 Partitions
 ==========
 
-The partitions are placed by instance name. The placer moves each one by a few
-nanometres so that its pins fall on the top's tracks.
+The partitions are placed by instance name with ``place_macro``, which keeps
+a position that is already on the tracks.
 
 .. list-table::
    :header-rows: 1
@@ -84,47 +112,113 @@ nanometres so that its pins fall on the top's tracks.
    * - instance
      - lower left (um)
      - orientation
-     - link pins face
+     - link edge faces
+     - crossbar and lane edge faces
    * - ``u_port_s``
-     - (20.016, 40.128)
+     - (20.016, 40.032)
      - R0
-     - die's left edge, then round the corner to the bottom edge
+     - left ring, then round the corner to the bottom edge
+     - bottom ring
    * - ``u_port_w``
-     - (20.016, 141.888)
+     - (20.016, 131.712)
      - R0
-     - die's left edge
+     - left ring
+     - channel to S
    * - ``u_port_llc``
-     - (20.034, 303.744)
+     - (20.016, 283.536)
      - MY
      - inner edge of the vertical arm
+     - channel to the knee band
    * - ``u_port_n``
-     - (20.000, 405.540), off track
+     - (20.016, 375.216)
      - MX
-     - die's left edge, then round the corner to the top edge
+     - left ring, then round the corner to the top edge
+     - top ring
    * - ``u_port_e``
-     - (205.746, 40.128)
+     - (220.128, 40.032)
      - MY
-     - die's right edge
+     - right ring
+     - bottom ring
    * - ``u_port_core``
-     - (205.740, 141.750), off track
+     - (220.128, 131.712)
      - R180
-     - die's right edge, then round the corner to the inner edge
+     - right ring, then round the corner to the inner edge
+     - ring above Core
 
-Mirrored copies must land on the top's tracks. The partition's M4 pins sit
-12 nm and its M6 pins 16 nm past a multiple of 16 nm, and no shift of an MX
-or R180 copy puts both layers on track. N and Core are therefore placed
-exactly where the plan puts them, with their pins off track, and the floorplan
-log says so. The partition must either keep its side pins on M4 alone or move
-its M4 tracks to an offset of 24 nm (a multiple of 8 nm away from the M6
-offset), and the top's M4 tracks will follow.
+The knee band spans (20.016, 223.560) to (205.128, 268.560). ``u_ahb``, the
+reset synchronizer and its register are held in its left 30 um and
+``u_alloc`` in the rest, both as inclusive regions, so repeaters may still
+use the band. This works because synthesis keeps both modules whole and names
+every cell after its instance path (``u_alloc.*``). Tap cells are placed every
+25 um in the rows outside the partitions, with a 2 um halo round each
+partition.
 
-The knee band spans (20, 243.5) to (190.7, 288.5). ``u_ahb`` is held in its left
-30 um and ``u_alloc`` in the rest, both as inclusive regions, so repeaters may
-still use the band. Tap cells are placed every 25 um in the rows outside the
-partitions, with a 2 um halo round each partition.
+Partition pins
+==============
 
-Pins
-====
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge of the master
+     - layer
+     - count
+     - order
+   * - ``link_*``, ``rrst_n``
+     - left
+     - M4
+     - 585
+     - by the pin placer
+   * - ``xbar_valid``, ``xbar_vc``, ``xbar_tail``, ``xbar_data``,
+       ``lane_valid``, ``lane_vc``, ``lane_tail``, ``lane_data``
+     - bottom
+     - M5
+     - 1,656
+     - by field bit, then lane, then crossbar slot, with the own lane's pin
+       in the middle of its five crossbar inputs
+   * - ``rclk``
+     - top, middle
+     - M5
+     - 1
+     -
+   * - ``req_*``, ``win_add``, ``credit_return``, ``rx_flits``,
+       ``tx_flits``, ``grant_count``, ``xbar_select*``, ``cfg_*``,
+       ``tile_*``, ``reset_in``, ``scan_en``, ``test_mode``
+     - top, right end, every third track
+     - M5
+     - 222
+     - by name
+   * - ``scan_in``, ``scan_out``
+     - right, in eight bands
+     - M4
+     - 16
+     - chain 0 at the top
+
+Every pin that the top reaches over the partitions stands on M5 on the top or
+bottom edge, so a wire leaves it straight into the channel and climbs to M7.
+Pins on the sides would face a 15 um channel whose wires must run upright,
+which is where the first route overflowed.
+
+The crossbar inputs and the lanes share the bottom edge. In S, E and Core that
+edge faces a 40 um ring, so the lanes of E and Core leave through the rings
+and not through the channel above E, and no channel has two crossbar edges
+facing each other. The edge is sliced by lane bit, so a lane net finds its
+pin at the same x in every copy of the same mirroring. For example, bit 5 of
+lane 0's data is ``lane_data[5]`` at x = 28.512 um in the master, and its
+crossbar inputs ``xbar_data[5]``, ``xbar_data[261]``, ``xbar_data[517]``,
+``xbar_data[773]`` and ``xbar_data[1029]`` stand beside it. In S, W and N
+the net's pins therefore lie within 0.6 um of one upright M7 track.
+LLC is mirrored, so its pins lie at W - x, and each lane net makes a jog of
+W/2 on average in the knee band or the channel above LLC.
+
+The allocator's pins stand together at the right end of the top edge. In
+every copy that end faces a 20 um ring or the channel between the columns
+(N: inner edge of the vertical arm, LLC: left ring, S, W, E and Core: the
+channel between the columns), so their wires reach the knee band there and
+leave M7 over the partitions to the lanes.
+
+Top pins
+========
 
 .. list-table::
    :header-rows: 1
@@ -135,136 +229,130 @@ Pins
      - layers
    * - ``n_*``
      - top
-     - x 2 to 209
+     - x 2 to 60
      - M5, M7
    * - ``s_*``
      - bottom
-     - x 2 to 201
+     - x 2 to 60
      - M5, M7
    * - ``w_*``
      - left
-     - y 127 to 244
+     - from 15 um below W to the knee band
      - M4, M6
    * - ``e_*``
      - right
-     - y 20 to 142
+     - from 20 um below E to the bottom of Core
      - M4, M6
    * - ``core_*``
-     - inner edge of the horizontal arm (y = 268.65)
-     - x 213 to 394
+     - inner edge of the horizontal arm
+     - the 60 um next to the right edge
      - M5, M7
    * - ``llc_*``
-     - inner edge of the vertical arm (x = 210.708)
-     - y 294 to 400
+     - inner edge of the vertical arm
+     - LLC's height, and 10 um more at each end
      - M4, M6
    * - ``ahb_*``, ``hclk``, ``hrst_n``, ``rclk``, ``rrst_n``, ``tile_*``,
        ``scan_en``, ``test_mode``, ``scan_*[52:48]``
      - left, beside the knee band
-     - y 243.5 to 288.5
+     - the band's height
      - M4, M6
    * - ``scan_*[8p+7:8p]``
      - left (N, S, W, LLC) or right (E, Core)
      - the partition's own height, less 5 um at each end
      - M4, M6
 
-The pins on the two inner edges are placed by script, in the order of the
-partition pins that they meet, because the pin placer only uses the die's
-outer edges. They end 0.5 um inside the die.
+The link pins of S, N and Core stay near the corner that their partition's
+link edge escapes round, so the escapes stay off the crossing tracks of the
+rings. Core's escape turns twice, so its highest pin takes the innermost
+place. The pins on the two inner edges are placed by script, in the order of
+the partition pins that they meet, because the pin placer only uses the
+die's outer edges. They end 0.5 um inside the die.
 
-Crossing between the columns
-============================
+Track budget
+============
 
-Every lane of a partition goes to all five others, so all 1,656 lane nets
-cross between the columns. With the requests, grants and selects of E and
-Core that makes 2,100 to 2,250 nets. Inside the right column the partitions
-block M1 to M6 and M7 runs vertically, so these nets turn into the right
-column only through the bottom ring, the channel between E and Core and the
-ring above Core, 95 um of height in all.
+Every lane goes to all five other partitions, so all 1,656 lane nets span
+the left column from S to N and cross between the columns. The allocator
+adds 186 nets for each partition (144 requests and counts out, 42 grants and
+selects in), and configuration, straps, reset and test controls about 35
+more that reach all six. Before repeaters 2,650 nets have pins on both sides of the channel
+between the columns.
+
+The global router keeps 25% of the tracks of M2 to M5 in reserve for pin
+access, and 15% of M6 and M7, which carry only long straight wires at the
+top. Upright, over one partition of the left column:
 
 .. list-table::
    :header-rows: 1
 
-   * - layer
-     - pitch (um)
-     - tracks per um
-     - tracks over 95 um
-   * - M2
-     - 0.036, 6 usable a row
-     - 22.2
-     - 2,110
-   * - M4
-     - 0.048
-     - 20.8
-     - 1,980
-   * - M6
-     - 0.064
-     - 15.6
-     - 1,480
-   * - total
-     -
-     - 58.6
-     - 5,570
+   * - resource
+     - tracks
+   * - M7 over 185.112 um at 0.064 um
+     - 2,890
+   * - less the M7 supply straps (0.544 um every 10.88 um)
+     - 2,700
+   * - after the router's reserve of 15%
+     - 2,300
+   * - 15 um channel between the columns, M3, M5 and M7, after the reserve
+     - 750
+   * - 20 um ring on the far side, after the reserve
+     - 1,000
 
-After the router's 25% derating about 4,180 tracks remain, so the crossing
-needs about half of them.
+The lanes need 1,656 of the 2,300 M7 tracks over each partition, and the
+allocator's nets run in the channel and the rings beside the column. With
+the allocator's pins spread along the top edge, a partition 168 um wide and
+the reserve at 25%, the nets over LLC needed about 2,060 tracks against
+1,850, and M7 over LLC overflowed.
 
-First global route
-==================
+Across, between the columns: the bottom ring, the channel row between S and
+W and between E and Core, and the ring above Core give 95 um of height, about
+58.6 tracks per um on M2, M4 and M6 and about 4,300 after the reserve. The
+lanes of the left column reach E in the bottom ring and Core in the ring
+above it, and the lanes of E and Core leave through the same rings.
 
-The route was run on the provisional abstract (140.022 x 70.200 um, with a
-stand-in top of 3,400 cells) and then on the real partition and top netlist.
-Both repair data nets to 100 ps before the route.
+Across, in the knee region (W's top to LLC's bottom, 75 um): about 3,400
+tracks after the reserve. The LLC jogs cross the middle of the column there,
+all 1,656 of them, on top of the allocator's own wiring. This is the most
+crowded part of the top.
+
+Global route
+============
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - provisional
-     - real partition and top
-   * - cells of the top before repair
-     - 3,434
-     - 26,790
-   * - port buffers and repeaters
-     - 3,712 and 26,009
-     - 3,693 and 40,914
-   * - crossing nets before repeaters
-     - not counted
+     - first route (002b)
+     - this floorplan
+   * - partition
+     - 170.694 x 86.670 um
+     - 185.112 x 76.680 um
+   * - die
+     - 396.468 x 512.460 um
+     - 425.250 x 471.960 um
+   * - nets across the columns before repeaters
      - 5,016
-   * - crossing nets after repeaters
-     - 3,646
-     - 6,957
-   * - overflow on M2 to M7 (sum over gcells)
-     - 213,002
+     - 2,650
+   * - port buffers, repeaters
+     - 3,693, 40,914
+     - 3,693, 26,688
+   * - worst setup slack after placement
+     - -728 ps
+     - +5.5 ps
+   * - overflow, M2 to M7
      - 597,912
-   * - die area above capacity
-     - 15%
-     - 16%
-   * - overflow in the bottom ring
-     - none
-     - none
-   * - overflow in the channel between the columns
-     - 70,016
-     - 123,028
-   * - overflow in the channels between S and W and between E and Core
-     - 49,839
-     - 42,143
-   * - overflow in the W to knee channel and the ring above Core
-     - 2,544
-     - 36,237
-   * - worst setup slack after the route
-     - -68 ps
+     - 20,487, with no gcell edge short of tracks
+   * - worst setup slack at global route
      - -926 ps
+     - -162 ps
 
-The crossing itself fits: the bottom ring carries its share with no overflow.
-The overflow sits where partition pins face each other across a 15 um
-channel. The lane, request and grant pins of S, W, E and Core all face the
-channel between the columns, and the crossbar inputs of two partitions face
-each other across the channels between S and W and between E and Core, so
-each of those channels must reach about 2,800 pins. With the real netlist the
-allocator's cells are spread over the die, because synthesis keeps the
-``u_alloc`` prefix on only 2,293 of them, so the crossing count includes the
-allocator's own nets and is well above the 2,100 to 2,250 of the lane,
-request and grant nets alone.
+The remaining overflow lies within the router's reserve, in the knee band
+below the middle of LLC and on M7 over the middle of LLC, where the LLC jogs
+and the allocator's wiring meet (the run record "004: pin plan of the top"
+has the map). At global route the configuration paths from the AHB slave at
+the left end of the band to E and Core are the worst (-162 ps), followed by
+the allocator's own loop (-105 ps), whose wires in the crowded band come out
+longer and lower than placement estimated them.
 
 Power
 =====
@@ -311,7 +399,7 @@ one rail are about 50 um apart. Each bump's 16 um pad lies over two M9
 straps of its net. Those strap pieces are the block's supply pins, and three
 points on each are the sources of the static drop analysis
 (``build/scoter_rtr/power_sources.toml``, for the sign-off configuration's
-``[power]`` table). The outline has 119 bump sites.
+``[power]`` table). The outline has 120 bump sites.
 
 The static drop limit of 3% is shared as 1.5% in the partition and 1.5% at
 the top. The drop at the top has not been analysed yet.

@@ -30,7 +30,7 @@ build/scoter_rtr/synth/inputs.sha: $(RTR_RTL) $(RTR_SDC) $(SYNTH_SCRIPT) $(BANK_
 
 $(RTR_NETLIST): build/scoter_rtr/synth/inputs.sha
 	printf '%s\n' $(RTR_RTL) > $(@D)/files.txt
-	$(call run_synthesis,scoter_rtr,$(@D)/files.txt,$(RTR_SDC),$@,$(BANK_LIB) $(PORT_VIEW),scoter_port)
+	$(call run_synthesis,scoter_rtr,$(@D)/files.txt,$(RTR_SDC),$@,$(BANK_LIB) $(PORT_VIEW),scoter_port,scoter_alloc scoter_ahb)
 
 synth-port: $(PORT_NETLIST)
 synth-rtr: $(RTR_NETLIST)

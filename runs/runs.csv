@@ -4,3 +4,19 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 001c,scoter_port,placed,15.7,0,-4.8,,,7957,001-port-placement.rst
 002a,scoter_rtr,global route,-68.0,-759,,213002,,62804,002-top-first-groute.rst
 002b,scoter_rtr,global route,-926.1,-652000,,597912,,96665,002-top-first-groute.rst
+004a,scoter_rtr,placed,-1289.5,-34862,,,,96751,004-top-pin-plan.rst
+004a,scoter_rtr,global route,-914.3,-317339,,380345,,96751,004-top-pin-plan.rst
+004b,scoter_rtr,placed,-55.8,-1874,,,,96769,004-top-pin-plan.rst
+004b,scoter_rtr,global route,-203.3,-40167,,245005,,96769,004-top-pin-plan.rst
+004c,scoter_rtr,placed,34.1,0,,,,92452,004-top-pin-plan.rst
+004c,scoter_rtr,global route,-194.4,-35016,,234968,,92452,004-top-pin-plan.rst
+004d,scoter_rtr,placed,28.9,0,,,,91819,004-top-pin-plan.rst
+004d,scoter_rtr,global route,-226.9,-14771,,84379,,91819,004-top-pin-plan.rst
+004e,scoter_rtr,placed,22.7,0,,,,93167,004-top-pin-plan.rst
+004e,scoter_rtr,global route,-142.6,-14899,,84734,,93167,004-top-pin-plan.rst
+004f,scoter_rtr,placed,30.6,0,,,,93180,004-top-pin-plan.rst
+004f,scoter_rtr,global route,-130.7,-8554,,46489,,93180,004-top-pin-plan.rst
+004g,scoter_rtr,placed,5.5,0,,,,92962,004-top-pin-plan.rst
+004g,scoter_rtr,global route,-162.2,-9759,,20487,,92962,004-top-pin-plan.rst
+004h,scoter_rtr,placed,-2.3,-2,,,,93506,004-top-pin-plan.rst
+004h,scoter_rtr,global route,-98.6,-6007,,31668,,93506,004-top-pin-plan.rst

@@ -24,3 +24,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates open on scan_en and it has no reset to bypass in test, so test_mode reaches no cell inside it"
+
+# Power comes from the functional mode on the top's bench.
+[power]
+mode = "func"

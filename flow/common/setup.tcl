@@ -12,20 +12,28 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# one corner, the slow one unless a stage names another
+# corners: the slow one unless a stage names others, the first of them
+# for reports
 # Synthesis maps to RVT and LVT. SLVT is there for timing repair alone,
 # within the specification's share of 25% of the cells.
-set corner SS
-if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
+set corners SS
+if {[info exists ::env(FLOW_CORNER)]} { set corners $::env(FLOW_CORNER) }
+if {[info exists ::env(FLOW_CORNERS)]} { set corners $::env(FLOW_CORNERS) }
+set corner [lindex $corners 0]
+set scene_option {}
+if {[llength $corners] > 1} { define_corners {*}$corners }
 set nldm $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+foreach scene $corners {
+  if {[llength $corners] > 1} { set scene_option [list -corner $scene] }
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$scene_option $nldm/asap7sc7p5t_INVBUF_${vt}_${scene}_nldm_220122.lib.gz
+    read_liberty {*}$scene_option $nldm/asap7sc7p5t_SIMPLE_${vt}_${scene}_nldm_211120.lib.gz
+    read_liberty {*}$scene_option $nldm/asap7sc7p5t_AO_${vt}_${scene}_nldm_211120.lib.gz
+    read_liberty {*}$scene_option $nldm/asap7sc7p5t_OA_${vt}_${scene}_nldm_211120.lib.gz
+    read_liberty {*}$scene_option $nldm/asap7sc7p5t_SEQ_${vt}_${scene}_nldm_220123.lib
+  }
+  read_liberty {*}$scene_option $nldm/fakeregfile_64x64.lib
 }
-read_liberty $nldm/fakeregfile_64x64.lib
 
 # design: the netlist at the first stage, else the stage before
 if {[info exists ::env(FLOW_INPUT)]} {
@@ -35,8 +43,15 @@ if {[info exists ::env(FLOW_INPUT)]} {
   link_design $design
 }
 
+# Behind the clock tree the port budgets count from the registers' mean
+# clock arrival, which the constraints measure when this flag is set.
+if {[info exists ::env(FLOW_CLOCK_TREE)]} { set ::clock_tree_built 1 }
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(FLOW_CLOCK_TREE)]} { set_propagated_clock [all_clocks] }
 source $platform/setRC.tcl
+
+# settings of the layout tool itself
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} { source $::env(FLOW_TOOL_SETTINGS) }
 
 # Routing layers need the tracks, which the floorplan makes.
 if {[info exists ::env(FLOW_INPUT)]} {
@@ -52,4 +67,14 @@ proc save_stage {name} {
   global build
   write_db $build/$name.odb
   write_def $build/$name.def
+}
+
+# worst setup and hold slack at each corner
+proc report_corners {} {
+  global corners
+  foreach scene $corners {
+    set option [expr {[llength $corners] > 1 ? [list -scene $scene] : {}}]
+    puts [format "corner %s: setup %.1f ps, hold %.1f ps" $scene \
+      [sta::worst_slack -max {*}$option] [sta::worst_slack -min {*}$option]]
+  }
 }

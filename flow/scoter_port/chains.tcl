@@ -23,6 +23,25 @@ proc pin_net {iterm name} {
   return $net
 }
 
+# a net that drives nothing, with the tie cells and buffers behind it
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Chain k takes the k-th band of flops from the top, equal in count. Inside
 # a band the chain runs in an even number of lanes, right to left and back,
 # so it starts and ends at the right edge where its pins are.
@@ -54,20 +73,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [pin_net [$flop findITerm QN] "[$flop getName]_scan_q"]
   }
 
-  # scan_out was tied low in the netlist; its tie cell goes if it drives
-  # nothing else.
+  # scan_out was tied low in the netlist, directly or through a port
+  # buffer. The cells that drove it go once they drive nothing else, so no
+  # dead net keeps the port's name.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   if {$tied ne "NULL"} {
     $scan_out disconnect
-    foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $tied
-        break
-      }
-    }
+    remove_unloaded $tied
   }
   $scan_out connect $previous
   puts "chain $chain: [llength $order] flops"

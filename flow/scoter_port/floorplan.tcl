@@ -9,7 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 # The core holds the netlist at 46% utilization, with every flop counted at
 # the size of its scan twin because the swap comes after this stage.
 set utilization 0.46
-set aspect 2.0
+# The outline is wide and low for the top. M7, the top's only layer over a
+# partition, runs upright, so the width sets the tracks for the lane nets
+# that pass over a column, and 1,656 lane and crossbar pins share the bottom
+# edge.
+set aspect 2.5
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.080
@@ -21,8 +25,14 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_height [expr {$row_height * round(sqrt($area / $utilization / $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($area / $utilization / $core_height / $site_width)}]
+# Rows and sites are rounded to 4 past a multiple of 8, which puts the die's
+# width and height 24 nm past a multiple of the 48 nm pitch of M4 and M5. A
+# copy at the top then has its pins on the top's tracks in every orientation
+# once its origin is on the 48 nm grid.
+set rows [expr {8 * round((sqrt($area / $utilization / $aspect) / $row_height - 4) / 8.0) + 4}]
+set core_height [expr {$row_height * $rows}]
+set sites [expr {8 * round(($area / $utilization / $core_height / $site_width - 4) / 8.0) + 4}]
+set core_width [expr {$site_width * $sites}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells and banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -64,7 +74,6 @@ foreach bank $banks location [list \
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
   puts "bank [$bank getName] at $x $y $orientation"
 }
-set banks_right [expr {$right_column + $bank_width}]
 
 # taps and end caps
 tapcell -distance 25 \
@@ -74,34 +83,80 @@ tapcell -distance 25 \
 
 # pins
 # The link faces the neighbour on the left edge, and rrst_n joins it because
-# it gates only link_out_valid and link_in_credit. Lanes from the other
-# partitions come in on the top and bottom edges, right of the banks; the
-# partition's own lanes, requests, grants and the rest use the right edge.
+# it gates only link_out_valid and link_in_credit. Side pins use M4 alone:
+# M4 and M6 tracks are offset unlike, so a copy mirrored across them could
+# not have both layers on the top's tracks.
+#
+# The top reaches every other pin from M7, its only layer over the
+# partitions, so they sit on M5 on the top and bottom edges. The lanes and
+# the crossbar inputs fill the bottom edge, which faces a 40 um ring in S, E
+# and Core, so that the lanes of E and Core leave through the rings and not
+# through the 15 um channel above E. The bottom edge is sliced by lane bit:
+# the own lane's pin of one bit stands among the five crossbar inputs of the
+# same bit, so a lane net meets its pins at about the same x in every copy of
+# the same mirroring.
+set edge_margin 2.0
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_width [expr {double([$m5 getWidth]) / $dbu}]
+set m5_tracks {}
+foreach x [[$block findTrackGrid $m5] getGridX] {
+  set x [expr {double($x) / $dbu}]
+  if {$x >= $edge_margin && $x <= $die_width - $edge_margin} { lappend m5_tracks $x }
+}
+
+proc place_edge_pin {name x y} {
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size [list $::m5_width 0.084] -force_to_die_boundary
+}
+
+set fields {valid 1 vc 3 tail 1 data 64}
+set lanes 4
+set slots 5
+set bottom_pins {}
+dict for {field width} $fields {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      for {set slot 0} {$slot < $slots} {incr slot} {
+        if {$slot == $slots / 2} { lappend bottom_pins "lane_${field}\[[expr {$lane * $width + $bit}]\]" }
+        lappend bottom_pins "xbar_${field}\[[expr {($slot * $lanes + $lane) * $width + $bit}]\]"
+      }
+    }
+  }
+}
+set step [expr {double([llength $m5_tracks] - 1) / ([llength $bottom_pins] - 1)}]
+foreach name $bottom_pins index [lsearch -all $bottom_pins *] {
+  place_edge_pin $name [lindex $m5_tracks [expr {round($index * $step)}]] 0
+}
+
 # rclk is fixed at the middle of the top edge, which faces a channel in
-# every orientation at the top.
+# every orientation at the top. The allocator's pins, the configuration and
+# the test controls stand together at the right end of the top edge, every
+# third track. In every copy that end faces a 20 um ring or the channel
+# between the columns, so their nets reach the knee band there and leave M7
+# over the partitions to the lanes.
+set clock_track [expr {[llength $m5_tracks] / 2}]
+place_edge_pin rclk [lindex $m5_tracks $clock_track] $die_height
 set link_pins {}
 set top_pins {}
-set bottom_pins {}
-set right_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {[string match link_* $name] || $name eq "rrst_n"} {
     lappend link_pins $name
-  } elseif {[regexp {^xbar_(valid|vc|tail|data)\[(\d+)\]$} $name -> field bit]} {
-    set width [dict get {valid 1 vc 3 tail 1 data 64} $field]
-    if {$bit / $width < 10} { lappend top_pins $name } else { lappend bottom_pins $name }
-  } elseif {$name ne "rclk" && ![string match scan_in* $name] && ![string match scan_out* $name]} {
-    lappend right_pins $name
+  } elseif {![regexp {^(xbar_(valid|vc|tail|data)|lane_.*|rclk|scan_in|scan_out)(\[|$)} $name]} {
+    lappend top_pins $name
   }
 }
-set pin_start [expr {$banks_right + 4.0}]
-set pin_end [expr {$die_width - 2.0}]
+set top_pins [lsort -dictionary $top_pins]
+set last [expr {[llength $m5_tracks] - 1}]
+if {$last - 3 * [llength $top_pins] < $clock_track + 3} {
+  error "top edge: [llength $top_pins] pins do not fit right of rclk"
+}
+foreach name $top_pins index [lsearch -all $top_pins *] {
+  place_edge_pin $name [lindex $m5_tracks [expr {$last - 3 * ([llength $top_pins] - 1 - $index)}]] $die_height
+}
+
+# link on the left edge
 set_io_pin_constraint -pin_names $link_pins -region left:*
-set_io_pin_constraint -pin_names $top_pins -region top:$pin_start-$pin_end
-set_io_pin_constraint -pin_names $bottom_pins -region bottom:$pin_start-$pin_end
-set_io_pin_constraint -pin_names $right_pins -region right:*
-place_pin -pin_name rclk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 
 # Scan chains are stitched by location in horizontal bands, chain 0 at the
 # top, so each chain's pins sit on the right edge at its own band.
@@ -112,7 +167,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set low [expr {$high - $band + 2.0}]
   set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] -region right:$low-$high
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 2.0
+place_pins -hor_layers {M4} -ver_layers {M5} -corner_avoidance $edge_margin
 
 report_design_area
 save_stage 2_1_floorplan

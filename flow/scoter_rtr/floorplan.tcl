@@ -21,6 +21,10 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # Outline from the partition size
+# Partition origins sit on the 48 nm grid, which puts the M4 and M5 pins of
+# every orientation on the top's tracks (the partition's width and height are
+# 24 nm past a multiple of 48 nm). Rings round up to the grid and channels
+# round down, because the channels may be at most 15 um.
 set master [[ord::get_db] findMaster scoter_port]
 set port_w [expr {double([$master getWidth]) / $dbu}]
 set port_h [expr {double([$master getHeight]) / $dbu}]
@@ -30,22 +34,27 @@ set channel 15.0
 set knee_h 45.0
 set site_w 0.054
 set row_h 0.270
+set pin_grid 0.048
 
 proc snap {value pitch} {
   return [expr {round(ceil($value / $pitch - 1e-9)) * $pitch}]
 }
+proc snap_down {value pitch} {
+  return [expr {round(floor($value / $pitch + 1e-9)) * $pitch}]
+}
 
-set left_x $ring
-set right_x [snap [expr {$ring + $port_w + $channel}] $site_w]
+set left_x [snap $ring $pin_grid]
+set right_x [snap_down [expr {$left_x + $port_w + $channel}] $pin_grid]
 set die_w [snap [expr {$right_x + $port_w + $ring}] $site_w]
-set s_y $ring_wide
-set w_y [snap [expr {$s_y + $port_h + $channel}] $row_h]
+set s_y [snap $ring_wide $pin_grid]
+set w_y [snap_down [expr {$s_y + $port_h + $channel}] $pin_grid]
 set knee_y [snap [expr {$w_y + $port_h + $channel}] $row_h]
 set inner_y [snap [expr {$w_y + $port_h + $ring_wide}] $row_h]
-set llc_y [snap [expr {$knee_y + $knee_h + $channel}] $row_h]
-set n_y [snap [expr {$llc_y + $port_h + $channel}] $row_h]
+set llc_y [snap_down [expr {$knee_y + $knee_h + $channel}] $pin_grid]
+set n_y [snap_down [expr {$llc_y + $port_h + $channel}] $pin_grid]
 set die_h [snap [expr {$n_y + $port_h + $ring}] $row_h]
 set notch_x [snap [expr {$left_x + $port_w + $ring}] $site_w]
+puts [format "outline: die %.3f x %.3f um, notch from (%.3f, %.3f)" $die_w $die_h $notch_x $inner_y]
 
 initialize_floorplan -die_area "0 0 $die_w $die_h" -core_area "0 0 $die_w $die_h" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -82,13 +91,25 @@ foreach {name x y orient} [list \
     u_port_n    $left_x  $n_y   MX \
     u_port_e    $right_x $s_y   MY \
     u_port_core $right_x $w_y   R180] {
-  # A mirrored copy whose M4 and M6 pins cannot both meet the tracks is
-  # placed where the plan puts it, off track, and reported.
-  if {[catch {place_macro -macro_name $name -location "$x $y" -orientation $orient}]} {
-    puts "partition $name ($orient): pins off track"
-    place_macro -macro_name $name -location "$x $y" -orientation $orient -exact
-  }
+  place_macro -macro_name $name -location "$x $y" -orientation $orient
   [$block findInst $name] setPlacementStatus LOCKED
+}
+source [file dirname [info script]]/check_tracks.tcl
+check_partition_tracks
+
+# Channels as placed
+proc port_box {name} {
+  set box [[[ord::get_db_block] findInst u_port_$name] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+foreach {lower upper} {s w w llc llc n e core} {
+  set gap [expr {[lindex [port_box $upper] 1] - [lindex [port_box $lower] 3]}]
+  puts [format "channel %s to %s: %.3f um" $lower $upper $gap]
+}
+foreach {left right} {s e w core} {
+  set gap [expr {[lindex [port_box $right] 0] - [lindex [port_box $left] 2]}]
+  puts [format "channel %s to %s: %.3f um" $left $right $gap]
 }
 
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
@@ -98,7 +119,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 set knee_x0 $left_x
 set knee_x1 [expr {$left_x + $port_w}]
 set ahb_x1 [expr {$left_x + 30.0}]
-foreach {name x0 x1 pattern} [list knee_ahb $knee_x0 $ahb_x1 {^u_ahb[\\./]} knee_alloc $ahb_x1 $knee_x1 {^u_alloc[\\./]}] {
+foreach {name x0 x1 pattern} [list \
+    knee_ahb $knee_x0 $ahb_x1 {^(u_ahb[./]|u_reset_sync[./]|port_reset)} \
+    knee_alloc $ahb_x1 $knee_x1 {^u_alloc[./]}] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($knee_y * $dbu)}] \
@@ -125,7 +148,7 @@ proc ports_matching {pattern} {
   return $ports
 }
 
-proc place_inner_edge {ports partition layers edge position from to} {
+proc place_inner_edge {ports partition order layers edge position from to} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set keyed {}
@@ -139,7 +162,7 @@ proc place_inner_edge {ports partition layers edge position from to} {
     }
     lappend keyed [list $key [$bterm getName]]
   }
-  set names [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set names [lmap item [lsort -integer $order -index 0 $keyed] {lindex $item 1}]
   set count [llength $names]
   set per_layer [expr {($count + [llength $layers] - 1) / [llength $layers]}]
   set step [expr {($to - $from) / $per_layer}]
@@ -165,9 +188,13 @@ proc place_inner_edge {ports partition layers edge position from to} {
   }
 }
 
-place_inner_edge [ports_matching {^core_}] u_port_core {M5 M7} horizontal $inner_y \
-  [expr {$notch_x + 2.0}] [expr {$die_w - 2.0}]
-place_inner_edge [ports_matching {^llc_}] u_port_llc {M4 M6} vertical $notch_x \
+# The link pins of S, N and Core stay near the corner that their link edge
+# escapes round, which keeps the escape off the rings' crossing tracks. Core's
+# escape turns twice, so its highest pin takes the innermost place.
+set corner_span 60.0
+place_inner_edge [ports_matching {^core_}] u_port_core -decreasing {M5 M7} horizontal $inner_y \
+  [expr {$die_w - 2.0 - $corner_span}] [expr {$die_w - 2.0}]
+place_inner_edge [ports_matching {^llc_}] u_port_llc -increasing {M4 M6} vertical $notch_x \
   [expr {$llc_y - 10.0}] [expr {$llc_y + $port_h + 10.0}]
 
 # Pins on the die edges
@@ -176,8 +203,8 @@ proc edge_group {pattern region} {
   set_io_pin_constraint -pin_names $names -region $region
 }
 
-edge_group {^n_} "top:2-[expr {$notch_x - 2.0}]"
-edge_group {^s_} "bottom:2-[expr {$right_x - 5.0}]"
+edge_group {^n_} "top:2-$corner_span"
+edge_group {^s_} "bottom:2-$corner_span"
 edge_group {^w_} "left:[expr {$w_y - $channel}]-$knee_y"
 edge_group {^e_} "right:[expr {$s_y - $ring}]-[expr {$w_y}]"
 edge_group {^(ahb_|hclk$|hrst_n$|rclk$|rrst_n$|tile_|scan_en$|test_mode$|scan_(in|out)\[(48|49|50|51|52)\]$)} \

@@ -20,6 +20,7 @@ save_image -width 700 $out/place_layout.png
 # The map comes from a short global route of the same placement in this session,
 # because the layout tool keeps its own routing grid to itself.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 global_route -allow_congestion -congestion_iterations 3
 save_image -width 700 -display_option {{Heat Maps/Routing Congestion} true} $out/groute_congestion.png

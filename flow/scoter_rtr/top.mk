@@ -8,10 +8,10 @@ TOP_FLOW := flow/scoter_rtr
 TOP_BUILD ?= build/scoter_rtr
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Four threads on four fixed cores
-TOP_THREADS ?= 4
-TOP_CPUS ?= 0-3
-top_layout = taskset -c $(TOP_CPUS) $(call run_layout,$(1),$(2))
+# Six threads on six fixed cores
+TOP_THREADS ?= 6
+TOP_CPUS ?= 0-5
+top_layout = taskset -c $(TOP_CPUS) env $(call run_layout,$(1),$(2))
 top_picture = taskset -c $(TOP_CPUS) $(call picture_run,$(1),$(2))
 $(TOP_BUILD)/%.odb $(TOP_BUILD)/%.png: THREADS = $(TOP_THREADS)
 
@@ -32,9 +32,9 @@ place: $(TOP_BUILD)/place.odb
 groute: $(TOP_BUILD)/groute.odb
 pictures: $(TOP_BUILD)/groute_congestion.png
 
-LIBRARY_INPUTS := $(TOP_FLOW)/libraries.tcl $(PORT_LIB) $(TOP_SDC)
+LIBRARY_INPUTS := $(TOP_FLOW)/libraries.tcl $(PORT_LIB) $(TOP_SDC) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS)
 
-$(TOP_BUILD)/floorplan.sha: $(TOP_FLOW)/floorplan.tcl $(LIBRARY_INPUTS) $(PORT_LEF) $(TOP_NETLIST) FORCE
+$(TOP_BUILD)/floorplan.sha: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/check_tracks.tcl $(LIBRARY_INPUTS) $(PORT_LEF) $(TOP_NETLIST) FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/pdn.sha: $(TOP_FLOW)/pdn.tcl $(LIBRARY_INPUTS) FORCE
 	$(hash_inputs)
@@ -59,6 +59,8 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.sha $(TOP_BUILD)/place.odb
 	$(call top_layout,$(TOP_FLOW)/groute.tcl,$(TOP_BUILD)/groute.log)
 	@grep -E "^(M[1-9]|Total) " $(TOP_BUILD)/groute.log
 	@grep -E "crossing nets" $(TOP_BUILD)/groute.log
+	python3 $(TOP_FLOW)/congestion.py $(TOP_BUILD)/groute_congestion.rpt --def $(TOP_BUILD)/floorplan.def \
+		--lef $(PORT_LEF) --png $(TOP_BUILD)/groute_overflow.png
 
 $(TOP_BUILD)/groute_congestion.png: $(TOP_BUILD)/picture.sha $(TOP_BUILD)/place.odb
 	$(call top_picture,$(TOP_FLOW)/picture.tcl,$(TOP_BUILD)/picture.log)

@@ -1,0 +1,146 @@
+# scoter_port clock tree, timing and hold repair
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Clock wires are estimated as M5, which carries the trunks at 19 ohm/um,
+# not as the platform's mean of 51 ohm/um.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# port buffers
+# Every port that switches gets a buffer of its own, so that the top sees
+# one known pin load and drive. Ports held by case analysis and rclk are
+# left out. They start as RVT, so that repair alone spends SLVT on them.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+# The banks' clock pins leave the net while the tree is built, so that the
+# tree builder does not give them a macro tree of their own. They join the
+# register tree at its last level below.
+set clock_net [[$block findBTerm rclk] getNet]
+set bank_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  lappend bank_pins [list $inst $iterm]
+  $iterm disconnect
+}
+puts "bank clock pins off the tree: [llength $bank_pins]"
+
+# tree
+# Skew is bounded because the tree builder otherwise spends it on setup,
+# which leaves the port registers apart and costs hold.
+set max_skew 10
+clock_tree_synthesis -max_skew $max_skew -max_sink_slew 70
+
+# banks on the register tree
+# Each bank gets a buffer of its own beside a last-level buffer of the
+# ungated tree and from the same net, so it is clocked like the registers
+# around it without loading a leaf with its 50 fF. A BUFx12f keeps that
+# load within the clock slew limit at the slow corner.
+proc gated {inst} {
+  while {$inst ne "NULL"} {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} { return 1 }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq "NULL"} { return 0 }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  set master [$buffer getMaster]
+  if {![string match {BUF*} [$master getName]] && ![string match {CKB*} [$master getName]]} continue
+  dict set leaf_buffers [$buffer getName] $buffer
+}
+set ungated {}
+dict for {name buffer} $leaf_buffers {
+  if {![gated $buffer]} { lappend ungated $buffer }
+}
+puts "last-level buffers: [dict size $leaf_buffers], ungated: [llength $ungated]"
+if {![llength $ungated]} { error "no ungated last-level clock buffer for the banks" }
+
+set banks {}
+foreach entry $bank_pins {
+  lassign $entry inst iterm
+  dict lappend banks [$inst getName] $iterm
+}
+dict for {name iterms} $banks {
+  set inst [$block findInst $name]
+  set box [[lindex $iterms 0] getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set nearest ""
+  set distance 0
+  foreach buffer $ungated {
+    set location [$buffer getLocation]
+    set gap [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$nearest eq "" || $gap < $distance} { set nearest $buffer; set distance $gap }
+  }
+  set parent NULL
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet] }
+  }
+  set master [$db findMaster BUFx12f_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "${name}_clock_buffer"]
+  set bank_net [odb::dbNet_create $block "${name}_clock"]
+  $bank_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $parent }
+    if {[$iterm isOutputSignal]} { $iterm connect $bank_net }
+  }
+  foreach iterm $iterms { $iterm connect $bank_net }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "bank %s: buffer %s beside %s, %.1f um away" $name [$master getName] [$nearest getName] \
+    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+global_connect
+detailed_placement
+
+# constraints behind the tree
+# The port budgets are measured from the registers' mean clock arrival once
+# the tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition 100 [current_design]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# repair
+# Hold is repaired at both corners with a small margin, so that the later
+# stepping's 10 ps of hold uncertainty needs few new cells.
+repair_design -case_ports
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+
+# legal placement
+detailed_placement
+check_placement -verbose
+
+# report
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_corners
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/4_cts_hold.rpt
+save_stage 4_cts

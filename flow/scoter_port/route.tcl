@@ -1,0 +1,71 @@
+# scoter_port global and detailed routing
+source $::env(FLOW_ROOT)/flow/common/setup.tcl
+
+# Estimates on global routes follow the extraction rules, so that the
+# repair and the judgement below see what extraction will find.
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_max_transition 100 [current_design]
+
+# global route
+# M2 keeps a third of its tracks back for the rails and the cells' pin
+# access. The layers above keep less than the platform's quarter, which
+# left 1,470 tracks over capacity in the first route although the detailed
+# route then closed in minutes.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-M6 0.15
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+
+# repair on global routes
+# The incremental route moves nets around crowded gcells, which costs slew
+# and setup on some of them, so the repair runs a second time on its result.
+foreach pass {1 2} {
+  estimate_parasitics -global_routing
+  repair_design -case_ports
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 15
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+}
+check_placement
+
+# judge the global route
+estimate_parasitics -global_routing
+report_design_area
+report_corners
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/5_1_global_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/5_1_global_hold.rpt
+save_stage 5_1_global
+
+# The repair on extracted wires closes a miss of a few percent of the
+# period. A global route that misses setup by more stops here, because its
+# paths need placement or pins to change rather than routing.
+set worst [sta::worst_slack -max]
+if {$worst < -50} {
+  error [format "setup misses by %.1f ps at global route; read 5_1_global_setup.rpt" [expr {-$worst}]]
+}
+
+# antennas, where the technology has rules
+set antenna_rules 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} { set antenna_rules 1 }
+}
+if {$antenna_rules} {
+  repair_antennas -ratio_margin 20
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+} else {
+  puts "no antenna rules in the technology"
+}
+
+# detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+check_antennas
+
+# repair on extracted wires, where the layout tool has a step for it
+if {[info exists ::env(FLOW_ROUTED_REPAIR)]} { source $::env(FLOW_ROUTED_REPAIR) }
+save_stage 5_2_route
