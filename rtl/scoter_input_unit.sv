@@ -25,7 +25,6 @@ module scoter_input_unit
   output logic [NUM_VCS-1:0][2:0]                     win_add,
   output logic [NUM_VCS-1:0][2:0]                     sent,
 
-  output logic [NUM_VCS-1:0][2:0]                     link_count,
   output logic [NUM_VCS-1:0][2:0]                     arrive_count,
   output logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0]     arrive_tail,
   input  logic [NUM_VCS-1:0][5:0]                     scan_seq,
@@ -112,15 +111,6 @@ module scoter_input_unit
       link_rank[k] = '0;
       for (int j = 0; j < k; j++) begin
         link_rank[k] = link_rank[k] + 2'(link_in_valid[j] && (link_in_vc[VC_BITS*j +: VC_BITS] == link_in_vc[VC_BITS*k +: VC_BITS]));
-      end
-    end
-  end
-
-  always_comb begin
-    for (int v = 0; v < NUM_VCS; v++) begin
-      link_count[v] = '0;
-      for (int k = 0; k < NUM_SUBCHANNELS; k++) begin
-        link_count[v] = link_count[v] + 3'(link_hot[k][v]);
       end
     end
   end
@@ -430,6 +420,20 @@ module scoter_input_unit
     logic [COUNT_MAX_BITS-1:0] unfetched_next;
     logic [2:0] allocated_added;
 
+    // A refill run starts at the fetch bank, so the run is at least n long
+    // exactly when the bank n-1 places after it is used.
+    logic [NUM_SUBCHANNELS-1:0] refill_level;
+    logic [NUM_SUBCHANNELS-1:0] bypass_level;
+    logic [NUM_SUBCHANNELS-1:0] advance_level;
+
+    always_comb begin
+      for (int n = 0; n < NUM_SUBCHANNELS; n++) begin
+        refill_level[n] = refill_used[v][2'(fetch_bank[v] + 2'(n))];
+        bypass_level[n] = (bypass_count[v] > 3'(n));
+      end
+    end
+
+    assign advance_level = (unfetched[v] == '0) ? bypass_level : refill_level;
     assign advance[v] = (unfetched[v] == '0) ? bypass_count[v] : refill_count[v];
     assign unfetched_arrived = unfetched[v] + COUNT_MAX_BITS'(arrive_count[v]);
 
@@ -439,7 +443,7 @@ module scoter_input_unit
       unfetched_next = unfetched_arrived;
       allocated_added = allocated[v];
       for (int n = 1; n <= NUM_SUBCHANNELS; n++) begin
-        if (advance[v] == 3'(n)) begin
+        if (advance_level[n-1] && (n == NUM_SUBCHANNELS || !advance_level[n])) begin
           fetch_seq_next = seq_add(fetch_seq[v], 3'(n));
           fill_seq_next = window_seq_add(fill_seq[v], 3'(n));
           unfetched_next = unfetched_arrived - COUNT_MAX_BITS'(n);

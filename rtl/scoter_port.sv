@@ -64,7 +64,6 @@ module scoter_port
   logic [NUM_VCS-1:0][GRANT_BITS-1:0] grants;
   logic [NUM_VCS-1:0][2:0] window_add;
   logic [NUM_VCS-1:0][2:0] sent;
-  logic [NUM_VCS-1:0][2:0] link_count;
   logic [NUM_VCS-1:0][2:0] arrive_count;
   logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0] arrive_tail;
   logic [NUM_VCS-1:0][5:0] scan_seq;
@@ -91,7 +90,6 @@ module scoter_port
     .grant_count(grants),
     .win_add(window_add),
     .sent(sent),
-    .link_count(link_count),
     .arrive_count(arrive_count),
     .arrive_tail(arrive_tail),
     .scan_seq(scan_seq),
@@ -127,7 +125,6 @@ module scoter_port
     .cfg_shift(cfg_shift),
     .grant_count(grants),
     .sent(sent),
-    .link_count(link_count),
     .arrive_count(arrive_count),
     .arrive_tail(arrive_tail),
     .scan_seq(scan_seq),

@@ -18,7 +18,6 @@ module scoter_request_unit
 
   input  logic [NUM_VCS-1:0][GRANT_BITS-1:0]         grant_count,
   input  logic [NUM_VCS-1:0][2:0]                    sent,
-  input  logic [NUM_VCS-1:0][2:0]                    link_count,
   input  logic [NUM_VCS-1:0][2:0]                    arrive_count,
   input  logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0]    arrive_tail,
   output logic [NUM_VCS-1:0][5:0]                    scan_seq,
@@ -200,17 +199,13 @@ module scoter_request_unit
     end
 
     // waiting flits, age and smoothed sent count
-    //
-    // Waiting flits are counted as they arrive on the link, a cycle before
-    // the receive register, so that the registered key already includes a
-    // flit that the request shows for the first time.
     always_ff @(posedge clk) begin
       if (reset) begin
         waiting <= '0;
         age <= '0;
         sent_average <= '0;
       end else begin
-        waiting <= waiting + FLITS_BITS'(link_count[v]) - FLITS_BITS'(grant_count[v]);
+        waiting <= waiting + FLITS_BITS'(arrive_count[v]) - FLITS_BITS'(grant_count[v]);
         if (waiting == '0 || sent[v] != '0) begin
           age <= '0;
         end else if (age != '1) begin
@@ -221,19 +216,25 @@ module scoter_request_unit
     end
 
     // rank key
+    //
+    // The flits in the receive register are added to the waiting count here,
+    // so that the key registered with a request already counts the flit that
+    // the request shows for the first time.
+    logic [FLITS_BITS-1:0] buffered;
     logic [3:0] weight;
     logic [9:0] demand;
     logic [14:0] served;
     logic [5:0] ratio_sum;
     logic [3:0] ratio;
 
+    assign buffered = waiting + FLITS_BITS'(arrive_count[v]);
     assign weight = (cfg_weight[4*v +: 4] == '0) ? 4'd1 : cfg_weight[4*v +: 4];
-    assign demand = 10'(weight) * 10'(waiting);
+    assign demand = 10'(weight) * 10'(buffered);
     assign served = 15'(sent_average >> cfg_shift) + 15'd1;
     assign ratio_sum = 6'(leading_one(15'(demand))) + 6'd7 - 6'(leading_one(served));
 
     always_comb begin
-      if (waiting == '0) begin
+      if (buffered == '0) begin
         ratio = '0;
       end else if (ratio_sum[5]) begin
         ratio = '0;
@@ -258,7 +259,7 @@ module scoter_request_unit
     waiting_within_credits: assert property (@(posedge clk) disable iff (reset) waiting <= FLITS_BITS'(CREDITS_PER_VC));
     assign counted = (FLITS_BITS+1)'(current_count) + (FLITS_BITS+1)'(next_count) + (FLITS_BITS+1)'(unscanned) + (FLITS_BITS+1)'(arrive_count[v]);
 
-    counts_add_up: assert property (@(posedge clk) disable iff (reset) counted == (FLITS_BITS+1)'(waiting));
+    counts_add_up: assert property (@(posedge clk) disable iff (reset) counted == (FLITS_BITS+1)'(buffered));
   end
 
 endmodule
