@@ -20,3 +20,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 004g,scoter_rtr,global route,-162.2,-9759,,20487,,92962,004-top-pin-plan.rst
 004h,scoter_rtr,placed,-2.3,-2,,,,93506,004-top-pin-plan.rst
 004h,scoter_rtr,global route,-98.6,-6007,,31668,,93506,004-top-pin-plan.rst
+003a,scoter_port,global route,-30.8,-299,15.0,86,,7737,003-port-first-signoff.rst
+003a,scoter_port,routed,5.9,0,10.3,,0,7741,003-port-first-signoff.rst
+003b,scoter_port,global route,-36.3,-662,15.0,121,,7970,003-port-first-signoff.rst
+003b,scoter_port,routed,-1.1,-1,11.9,,0,7970,003-port-first-signoff.rst
+003c,scoter_port,global route,-21.3,-41,15.1,208,,7868,003-port-first-signoff.rst
+003c,scoter_port,routed,6.0,0,13.4,,0,7868,003-port-first-signoff.rst

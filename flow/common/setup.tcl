@@ -78,3 +78,11 @@ proc report_corners {} {
       [sta::worst_slack -max {*}$option] [sta::worst_slack -min {*}$option]]
   }
 }
+
+# The timer gives nets that case analysis holds no slew, so the scan enable
+# tree would never be repaired. Its ports are freed for the repair alone.
+proc repair_held_nets {ports} {
+  unset_case_analysis [get_ports $ports]
+  repair_design
+  set_case_analysis 0 [get_ports $ports]
+}

@@ -30,10 +30,10 @@ foreach iterm [$clock_net getITerms] {
 puts "bank clock pins off the tree: [llength $bank_pins]"
 
 # tree
-# Skew is bounded because the tree builder otherwise spends it on setup,
-# which leaves the port registers apart and costs hold.
-set max_skew 10
-clock_tree_synthesis -max_skew $max_skew -max_sink_slew 70
+# Skew is bounded at 10 ps, because the tree builder otherwise spends it on
+# setup, and sign-off wants the port registers within 30 ps of the mean
+# arrival after routing and derates have added their share.
+clock_tree_synthesis -max_skew 10 -max_sink_slew 70
 
 # banks on the register tree
 # Each bank gets a buffer of its own beside a last-level buffer of the
@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL"} continue
   set buffer [$driver getInst]
   set master [$buffer getMaster]
-  if {![string match {BUF*} [$master getName]] && ![string match {CKB*} [$master getName]]} continue
+  if {![string match BUF* [$master getName]]} continue
   dict set leaf_buffers [$buffer getName] $buffer
 }
 set ungated {}
@@ -80,7 +80,6 @@ foreach entry $bank_pins {
   dict lappend banks [$inst getName] $iterm
 }
 dict for {name iterms} $banks {
-  set inst [$block findInst $name]
   set box [[lindex $iterms 0] getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
@@ -127,6 +126,7 @@ report_clock_latency
 # Hold is repaired at both corners with a small margin, so that the later
 # stepping's 10 ps of hold uncertainty needs few new cells.
 repair_design -case_ports
+repair_held_nets {scan_en test_mode}
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15
 

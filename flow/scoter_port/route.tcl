@@ -21,7 +21,8 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 foreach pass {1 2} {
   estimate_parasitics -global_routing
   repair_design -case_ports
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_held_nets {scan_en test_mode}
+  repair_timing -setup -setup_margin 10 -repair_tns 100
   repair_timing -hold -hold_margin 15
   detailed_placement
   global_route -start_incremental
