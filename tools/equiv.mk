@@ -13,6 +13,10 @@ EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(EQUIV_LIB
 $(PORT_BUILD)/3_place.v: $(PORT_BUILD)/3_place.odb $(PORT_FLOW)/netlist.tcl
 	$(port_env) FLOW_INPUT=$< $(call port_layout,$(PORT_FLOW)/netlist.tcl,$(PORT_BUILD)/logs/3_place_netlist.log)
 
+# The proof starts from two cycles of reset_in. Data registers without a
+# reset may power up as the proof chooses, and an x of the reference (the
+# RTL reads its tail and slot arrays past their end, which simulation gives
+# as x) may be any value.
 # The scan outputs are off both sides and scan is held off, since the RTL
 # ties scan_out low and the layout stitches the chains. The checker refuses
 # inputs in its own folder and paths through links, so it runs in the real
@@ -30,8 +34,11 @@ $(EQUIV_BUILD)/pass: $(PORT_BUILD)/3_place.v $(PORT_RTL) $(PORT_NETLIST) tools/e
 	  echo "verilog_design1_top: 'scoter_port'"; \
 	  echo "verilog_design2_top: 'scoter_port'"; \
 	  echo "liberty_files: [$(EQUIV_LIB_LIST)]"; \
-	  echo "registers: paired"; \
-	  echo "golden_x: free"; \
+	  echo "mode: replace"; \
+	  echo "reset: {reset_in: 1}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['rclk']"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
