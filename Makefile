@@ -1,0 +1,35 @@
+# Scoter-RTR: RTL to GDS of the partition and the router, and the checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include flow/scoter_rtr/top.mk
+include flow/scoter_port/port.mk
+include tools/equiv.mk
+include model/model.mk
+
+CI := build/ci
+SIGNOFF_CORES ?= 8
+
+# Checks of every landing
+ci: ci-model ci-function ci-port ci-equiv ci-early
+	@echo "ci: all checks passed"
+
+ci-model:
+	cd model && python3 -m unittest -q
+
+# lock, design, bench and mutants of the router's RTL and testbench
+ci-function:
+	signoff run signoff/scoter_rtr.toml --only lock,design,bench,mutants --out $(CI)/function -j $(SIGNOFF_CORES)
+
+# the partition through placement, held to its floorplan and scan targets
+ci-port: port-place port-check port-check-cases
+
+ci-equiv: port-equiv
+
+# constraints and taps of both levels before routing
+ci-early: port-place synth-rtr
+	signoff run signoff/scoter_port.toml --early $(PORT_BUILD)/3_place.def --out $(CI)/early-port -j $(SIGNOFF_CORES)
+	signoff run signoff/scoter_rtr.toml --early $(RTR_NETLIST) --out $(CI)/early-rtr -j $(SIGNOFF_CORES)
+
+.PHONY: ci ci-model ci-function ci-port ci-equiv ci-early
