@@ -52,7 +52,7 @@ set_input_delay {*}$outside -min 0 $crossbar_inputs
 set allocator_inputs [get_ports {xbar_select xbar_select_valid grant_count}]
 set_input_delay {*}$outside -max 300 $allocator_inputs
 set_input_delay {*}$outside -min 0 $allocator_inputs
-set request_outputs [get_ports {req_count req_tail req_route req_key win_add credit_return}]
+set request_outputs [get_ports {req_count req_tail req_route req_key req_next_count req_next_tail req_next_route win_add credit_return}]
 set_output_delay {*}$outside -max 830 $request_outputs
 set_output_delay {*}$outside -min 0 $request_outputs
 

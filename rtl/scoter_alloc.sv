@@ -240,7 +240,7 @@ module scoter_alloc
         assign held[o] = locked[o][v] && owner[o][v] == PORT_BITS'(p);
       end
 
-      one_lock_per_vc: assert property (@(posedge rclk) disable iff (reset)
+      one_lock_per_vc: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
         (held & (held - 1'b1)) == '0)
         else $error("VC %0d of input %0d holds two output VCs", v, p);
     end

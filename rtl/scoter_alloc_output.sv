@@ -199,24 +199,24 @@ module scoter_alloc_output
   end
 
   // invariants
-  sub_channels_within_output: assert property (@(posedge rclk) disable iff (reset)
+  sub_channels_within_output: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
     $countones(take) <= NUM_SUBCHANNELS)
     else $error("more than four flits granted at one output");
 
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_check
-    credit_not_negative: assert property (@(posedge rclk) disable iff (reset)
+    credit_not_negative: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
       credit_sum[v] >= $countones(take[v]))
       else $error("credit count of VC %0d below zero", v);
 
-    credit_within_buffer: assert property (@(posedge rclk) disable iff (reset)
+    credit_within_buffer: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
       credit[v] <= CREDIT_BITS'(CREDITS_PER_VC))
       else $error("credit count of VC %0d above Q", v);
 
-    locked_to_owner: assert property (@(posedge rclk) disable iff (reset)
+    locked_to_owner: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
       !(locked[v] && take[v][0]) || candidate[v][owner[v]])
       else $error("output VC %0d granted to an input that does not hold it", v);
 
-    one_candidate: assert property (@(posedge rclk) disable iff (reset)
+    one_candidate: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
       (candidate[v] & (candidate[v] - 1'b1)) == '0)
       else $error("output VC %0d has more than one candidate", v);
   end

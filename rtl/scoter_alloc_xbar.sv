@@ -75,7 +75,7 @@ module scoter_alloc_xbar
   end
 
   for (genvar s = 0; s < NUM_SUBCHANNELS; s++) begin : g_check
-    one_lane_per_sub_channel: assert property (@(posedge rclk) disable iff (reset)
+    one_lane_per_sub_channel: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
       (hit[s] & (hit[s] - 1'b1)) == '0)
       else $error("sub-channel %0d of output %0d selected twice", s, OUTPUT_INDEX);
   end

@@ -115,7 +115,7 @@ module scoter_credit_return
       end
     end
 
-    owed_within_buffer: assert property (@(posedge clk) disable iff (reset) owed[r] <= OWED_BITS'(CREDITS_PER_VC));
+    owed_within_buffer: assert property (@(posedge clk) disable iff (reset !== 1'b0) owed[r] <= OWED_BITS'(CREDITS_PER_VC));
   end
 
   // credit register

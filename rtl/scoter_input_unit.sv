@@ -31,6 +31,9 @@ module scoter_input_unit
   output logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0]     scan_tail,
   output logic [NUM_VCS-1:0]                          head_dest_valid,
   output logic [NUM_VCS-1:0][6:0]                     head_dest,
+  input  logic [NUM_VCS-1:0][5:0]                     next_head_offset,
+  output logic [NUM_VCS-1:0]                          next_dest_valid,
+  output logic [NUM_VCS-1:0][6:0]                     next_dest,
 
   output logic [NUM_SUBCHANNELS-1:0]                  lane_valid,
   output logic [NUM_SUBCHANNELS-1:0][VC_BITS-1:0]     lane_vc,
@@ -521,11 +524,15 @@ module scoter_input_unit
     );
   end
 
-  // oldest flit after this cycle's lane reads, for the route
+  // oldest flit after this cycle's lane reads, and the next packet's head,
+  // for the routes
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_head_dest
     logic [2:0] present;
     logic [2:0] next_head;
     logic [6:0] bypass_dest;
+    logic [5:0] next_rank;
+    logic [2:0] next_slot;
+    logic [6:0] next_bypass_dest;
 
     assign present = allocated[v] - land_count[v];
     assign next_head = slot_add(head_slot[v], grant_count[v]);
@@ -550,12 +557,37 @@ module scoter_input_unit
       end
     end
 
-    grant_within_window: assert property (@(posedge clk) disable iff (reset) grant_count[v] <= present);
-    window_within_depth: assert property (@(posedge clk) disable iff (reset) allocated[v] <= 3'(WINDOW_DEPTH));
-    stored_within_credits: assert property (@(posedge clk) disable iff (reset) unfetched[v] <= COUNT_MAX_BITS'(CREDITS_PER_VC));
-    fill_follows_head: assert property (@(posedge clk) disable iff (reset) slot_add(head_slot[v], allocated[v]) == ((fill_seq[v] >= 4'(WINDOW_DEPTH)) ? 3'(fill_seq[v] - 4'(WINDOW_DEPTH)) : fill_seq[v][2:0]));
-    fetch_follows_arrival: assert property (@(posedge clk) disable iff (reset) seq_distance(arrive_seq[v], fetch_seq[v]) == ((unfetched[v] == COUNT_MAX_BITS'(CREDITS_PER_VC)) ? '0 : unfetched[v]));
-    bypass_or_refill: assert property (@(posedge clk) disable iff (reset) bypass_count[v] == '0 || refill_count[v] == '0);
+    // The next head does not move with this cycle's lane reads, which take
+    // only flits of the current packet, so its slot needs no grant.
+    assign next_rank = next_head_offset[v] - 6'(present);
+    assign next_slot = slot_add(head_slot[v], next_head_offset[v][2:0]);
+
+    always_comb begin
+      next_bypass_dest = '0;
+      for (int k = 0; k < NUM_SUBCHANNELS; k++) begin
+        next_bypass_dest = next_bypass_dest | ({7{rank_hot[v][next_rank[1:0]][k]}} & rx_data[k][6:0]);
+      end
+    end
+
+    always_comb begin
+      if (next_head_offset[v] < 6'(present)) begin
+        next_dest_valid[v] = 1'b1;
+        next_dest[v] = slot_data[v][next_slot][6:0];
+      end else if (next_rank < 6'(bypass_count[v])) begin
+        next_dest_valid[v] = 1'b1;
+        next_dest[v] = next_bypass_dest;
+      end else begin
+        next_dest_valid[v] = 1'b0;
+        next_dest[v] = '0;
+      end
+    end
+
+    grant_within_window: assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_count[v] <= present);
+    window_within_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0) allocated[v] <= 3'(WINDOW_DEPTH));
+    stored_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) unfetched[v] <= COUNT_MAX_BITS'(CREDITS_PER_VC));
+    fill_follows_head: assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_add(head_slot[v], allocated[v]) == ((fill_seq[v] >= 4'(WINDOW_DEPTH)) ? 3'(fill_seq[v] - 4'(WINDOW_DEPTH)) : fill_seq[v][2:0]));
+    fetch_follows_arrival: assert property (@(posedge clk) disable iff (reset !== 1'b0) seq_distance(arrive_seq[v], fetch_seq[v]) == ((unfetched[v] == COUNT_MAX_BITS'(CREDITS_PER_VC)) ? '0 : unfetched[v]));
+    bypass_or_refill: assert property (@(posedge clk) disable iff (reset !== 1'b0) bypass_count[v] == '0 || refill_count[v] == '0);
   end
 
   // tail bits at the request unit's scan position

@@ -152,6 +152,6 @@ module scoter_lane_select
     end
   end
 
-  grants_fit_lanes: assert property (@(posedge clk) disable iff (reset) grant_total <= 6'(NUM_SUBCHANNELS));
+  grants_fit_lanes: assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_total <= 6'(NUM_SUBCHANNELS));
 
 endmodule

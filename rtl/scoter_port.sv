@@ -28,6 +28,9 @@ module scoter_port
   output logic [NUM_VCS-1:0]                              req_tail,
   output logic [NUM_VCS*ROUTE_BITS-1:0]                   req_route,
   output logic [NUM_VCS*KEY_BITS-1:0]                     req_key,
+  output logic [NUM_VCS*COUNT_BITS-1:0]                   req_next_count,
+  output logic [NUM_VCS-1:0]                              req_next_tail,
+  output logic [NUM_VCS*ROUTE_BITS-1:0]                   req_next_route,
   output logic [NUM_VCS*GRANT_BITS-1:0]                   win_add,
   input  logic [NUM_VCS*GRANT_BITS-1:0]                   grant_count,
 
@@ -48,8 +51,10 @@ module scoter_port
   output logic [2:0]                                      tx_flits,
 
   input  logic                                            scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                            test_mode,
   input  logic [PORT_SCAN_CHAINS-1:0]                     scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PORT_SCAN_CHAINS-1:0]                     scan_out
 );
 
@@ -70,6 +75,9 @@ module scoter_port
   logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0] scan_tail;
   logic [NUM_VCS-1:0] head_dest_valid;
   logic [NUM_VCS-1:0][6:0] head_dest;
+  logic [NUM_VCS-1:0][5:0] next_head_offset;
+  logic [NUM_VCS-1:0] next_dest_valid;
+  logic [NUM_VCS-1:0][6:0] next_dest;
   logic [NUM_SUBCHANNELS-1:0] credit_valid;
   logic [NUM_SUBCHANNELS-1:0][VC_BITS-1:0] credit_vc;
   logic [NUM_SUBCHANNELS-1:0][VC_BITS-1:0] lanes_vc;
@@ -96,6 +104,9 @@ module scoter_port
     .scan_tail(scan_tail),
     .head_dest_valid(head_dest_valid),
     .head_dest(head_dest),
+    .next_head_offset(next_head_offset),
+    .next_dest_valid(next_dest_valid),
+    .next_dest(next_dest),
     .lane_valid(lane_valid),
     .lane_vc(lanes_vc),
     .lane_tail(lane_tail),
@@ -115,6 +126,8 @@ module scoter_port
   logic [NUM_VCS-1:0][COUNT_BITS-1:0] counts;
   logic [NUM_VCS-1:0][ROUTE_BITS-1:0] routes;
   logic [NUM_VCS-1:0][KEY_BITS-1:0] keys;
+  logic [NUM_VCS-1:0][COUNT_BITS-1:0] next_counts;
+  logic [NUM_VCS-1:0][ROUTE_BITS-1:0] next_routes;
 
   scoter_request_unit u_request (
     .clk(rclk),
@@ -131,15 +144,23 @@ module scoter_port
     .scan_tail(scan_tail),
     .head_dest_valid(head_dest_valid),
     .head_dest(head_dest),
+    .next_head_offset(next_head_offset),
+    .next_dest_valid(next_dest_valid),
+    .next_dest(next_dest),
     .req_count(counts),
     .req_tail(req_tail),
     .req_route(routes),
-    .req_key(keys)
+    .req_key(keys),
+    .req_next_count(next_counts),
+    .req_next_tail(req_next_tail),
+    .req_next_route(next_routes)
   );
 
   assign req_count = counts;
   assign req_route = routes;
   assign req_key = keys;
+  assign req_next_count = next_counts;
+  assign req_next_route = next_routes;
 
   // output unit
   logic [NUM_SUBCHANNELS-1:0] out_valid;

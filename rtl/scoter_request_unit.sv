@@ -2,9 +2,10 @@
 //
 // For each VC we count the flits of the current packet, up to its tail, and
 // of the packet after it, scanning the tail bits of stored flits and of the
-// receive register up to four flits a cycle. The current packet is shown to
-// the allocator once its head flit is in the window, where its route is
-// computed. The rank key comes from registered counts only.
+// receive register up to four flits a cycle. Each packet is shown to the
+// allocator once its head flit is in the window, where its route is computed,
+// and the next packet only while the current packet's tail is shown. The rank
+// key comes from registered counts only.
 module scoter_request_unit
   import scoter_pkg::*;
 (
@@ -24,11 +25,17 @@ module scoter_request_unit
   input  logic [NUM_VCS-1:0][NUM_SUBCHANNELS-1:0]    scan_tail,
   input  logic [NUM_VCS-1:0]                         head_dest_valid,
   input  logic [NUM_VCS-1:0][6:0]                    head_dest,
+  output logic [NUM_VCS-1:0][5:0]                    next_head_offset,
+  input  logic [NUM_VCS-1:0]                         next_dest_valid,
+  input  logic [NUM_VCS-1:0][6:0]                    next_dest,
 
   output logic [NUM_VCS-1:0][COUNT_BITS-1:0]         req_count,
   output logic [NUM_VCS-1:0]                         req_tail,
   output logic [NUM_VCS-1:0][ROUTE_BITS-1:0]         req_route,
-  output logic [NUM_VCS-1:0][KEY_BITS-1:0]           req_key
+  output logic [NUM_VCS-1:0][KEY_BITS-1:0]           req_key,
+  output logic [NUM_VCS-1:0][COUNT_BITS-1:0]         req_next_count,
+  output logic [NUM_VCS-1:0]                         req_next_tail,
+  output logic [NUM_VCS-1:0][ROUTE_BITS-1:0]         req_next_route
 );
 
   localparam int SEQ_BITS = 6;
@@ -182,6 +189,10 @@ module scoter_request_unit
     end
 
     // request registers
+    logic tail_shown;
+
+    assign tail_shown = route_valid_next && current_tail_next && (current_count_next <= FLITS_BITS'(COUNT_LIMIT));
+
     always_ff @(posedge clk) begin
       if (reset) begin
         req_count[v] <= '0;
@@ -194,7 +205,44 @@ module scoter_request_unit
         end else begin
           req_count[v] <= COUNT_BITS'(current_count_next);
         end
-        req_tail[v] <= route_valid_next && current_tail_next && (current_count_next <= FLITS_BITS'(COUNT_LIMIT));
+        req_tail[v] <= tail_shown;
+      end
+    end
+
+    // next packet
+    //
+    // Its head follows the current packet's unread flits, and it is shown
+    // only while the current tail is, with its head in the window or
+    // bypassing into it. The packet after it is not scanned yet when the
+    // current packet is done, so the fields are 0 in that cycle.
+    logic next_shown;
+    logic [ROUTE_BITS-1:0] next_route;
+
+    assign next_head_offset[v] = current_count + FLITS_BITS'(add_current);
+    assign next_shown = tail_shown && !done && next_dest_valid[v] && (next_added != '0);
+
+    scoter_route u_next_route (
+      .tile_x(tile_x),
+      .tile_y(tile_y),
+      .dest(next_dest[v]),
+      .route(next_route)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        req_next_count[v] <= '0;
+        req_next_tail[v] <= 1'b0;
+        req_next_route[v] <= '0;
+      end else begin
+        if (!next_shown) begin
+          req_next_count[v] <= '0;
+        end else if (next_added > FLITS_BITS'(COUNT_LIMIT)) begin
+          req_next_count[v] <= COUNT_BITS'(COUNT_LIMIT);
+        end else begin
+          req_next_count[v] <= COUNT_BITS'(next_added);
+        end
+        req_next_tail[v] <= next_shown && (next_tail || found_next) && (next_added <= FLITS_BITS'(COUNT_LIMIT));
+        req_next_route[v] <= next_shown ? next_route : '0;
       end
     end
 
@@ -254,12 +302,16 @@ module scoter_request_unit
     end
 
     // checks
-    grant_only_counted: assert property (@(posedge clk) disable iff (reset) FLITS_BITS'(grant_count[v]) <= current_count);
-    grant_only_shown: assert property (@(posedge clk) disable iff (reset) route_valid || grant_count[v] == '0);
-    waiting_within_credits: assert property (@(posedge clk) disable iff (reset) waiting <= FLITS_BITS'(CREDITS_PER_VC));
+    //
+    // The reset pipeline starts unknown in a four-state simulator, so the
+    // checks are held off until reset is a known 0.
+    grant_only_counted: assert property (@(posedge clk) disable iff (reset !== 1'b0) FLITS_BITS'(grant_count[v]) <= current_count);
+    grant_only_shown: assert property (@(posedge clk) disable iff (reset !== 1'b0) route_valid || grant_count[v] == '0);
+    waiting_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) waiting <= FLITS_BITS'(CREDITS_PER_VC));
     assign counted = (FLITS_BITS+1)'(current_count) + (FLITS_BITS+1)'(next_count) + (FLITS_BITS+1)'(unscanned) + (FLITS_BITS+1)'(arrive_count[v]);
 
-    counts_add_up: assert property (@(posedge clk) disable iff (reset) counted == (FLITS_BITS+1)'(buffered));
+    counts_add_up: assert property (@(posedge clk) disable iff (reset !== 1'b0) counted == (FLITS_BITS+1)'(buffered));
+    next_only_with_tail: assert property (@(posedge clk) disable iff (reset !== 1'b0) req_next_count[v] == '0 || req_tail[v]);
   end
 
 endmodule

@@ -144,6 +144,9 @@ module scoter_rtr
   logic [NUM_PORTS*NUM_VCS-1:0] req_tail;
   logic [NUM_PORTS*ROUTE_WIDTH-1:0] req_route;
   logic [NUM_PORTS*KEY_WIDTH-1:0] req_key;
+  logic [NUM_PORTS*COUNT_WIDTH-1:0] req_next_count;
+  logic [NUM_PORTS*NUM_VCS-1:0] req_next_tail;
+  logic [NUM_PORTS*ROUTE_WIDTH-1:0] req_next_route;
   logic [NUM_PORTS*GRANT_WIDTH-1:0] win_add;
   logic [NUM_PORTS*GRANT_WIDTH-1:0] credit_return;
   logic [NUM_PORTS*GRANT_WIDTH-1:0] grant_count;
@@ -209,6 +212,9 @@ module scoter_rtr
     .req_tail(req_tail[PORT_NORTH*NUM_VCS +: NUM_VCS]),
     .req_route(req_route[PORT_NORTH*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .req_key(req_key[PORT_NORTH*KEY_WIDTH +: KEY_WIDTH]),
+    .req_next_count(req_next_count[PORT_NORTH*COUNT_WIDTH +: COUNT_WIDTH]),
+    .req_next_tail(req_next_tail[PORT_NORTH*NUM_VCS +: NUM_VCS]),
+    .req_next_route(req_next_route[PORT_NORTH*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .win_add(win_add[PORT_NORTH*GRANT_WIDTH +: GRANT_WIDTH]),
     .grant_count(grant_count[PORT_NORTH*GRANT_WIDTH +: GRANT_WIDTH]),
     .lane_valid(lane_valid[PORT_NORTH*LANES +: LANES]),
@@ -255,6 +261,9 @@ module scoter_rtr
     .req_tail(req_tail[PORT_EAST*NUM_VCS +: NUM_VCS]),
     .req_route(req_route[PORT_EAST*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .req_key(req_key[PORT_EAST*KEY_WIDTH +: KEY_WIDTH]),
+    .req_next_count(req_next_count[PORT_EAST*COUNT_WIDTH +: COUNT_WIDTH]),
+    .req_next_tail(req_next_tail[PORT_EAST*NUM_VCS +: NUM_VCS]),
+    .req_next_route(req_next_route[PORT_EAST*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .win_add(win_add[PORT_EAST*GRANT_WIDTH +: GRANT_WIDTH]),
     .grant_count(grant_count[PORT_EAST*GRANT_WIDTH +: GRANT_WIDTH]),
     .lane_valid(lane_valid[PORT_EAST*LANES +: LANES]),
@@ -301,6 +310,9 @@ module scoter_rtr
     .req_tail(req_tail[PORT_SOUTH*NUM_VCS +: NUM_VCS]),
     .req_route(req_route[PORT_SOUTH*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .req_key(req_key[PORT_SOUTH*KEY_WIDTH +: KEY_WIDTH]),
+    .req_next_count(req_next_count[PORT_SOUTH*COUNT_WIDTH +: COUNT_WIDTH]),
+    .req_next_tail(req_next_tail[PORT_SOUTH*NUM_VCS +: NUM_VCS]),
+    .req_next_route(req_next_route[PORT_SOUTH*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .win_add(win_add[PORT_SOUTH*GRANT_WIDTH +: GRANT_WIDTH]),
     .grant_count(grant_count[PORT_SOUTH*GRANT_WIDTH +: GRANT_WIDTH]),
     .lane_valid(lane_valid[PORT_SOUTH*LANES +: LANES]),
@@ -347,6 +359,9 @@ module scoter_rtr
     .req_tail(req_tail[PORT_WEST*NUM_VCS +: NUM_VCS]),
     .req_route(req_route[PORT_WEST*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .req_key(req_key[PORT_WEST*KEY_WIDTH +: KEY_WIDTH]),
+    .req_next_count(req_next_count[PORT_WEST*COUNT_WIDTH +: COUNT_WIDTH]),
+    .req_next_tail(req_next_tail[PORT_WEST*NUM_VCS +: NUM_VCS]),
+    .req_next_route(req_next_route[PORT_WEST*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .win_add(win_add[PORT_WEST*GRANT_WIDTH +: GRANT_WIDTH]),
     .grant_count(grant_count[PORT_WEST*GRANT_WIDTH +: GRANT_WIDTH]),
     .lane_valid(lane_valid[PORT_WEST*LANES +: LANES]),
@@ -393,6 +408,9 @@ module scoter_rtr
     .req_tail(req_tail[PORT_CORE*NUM_VCS +: NUM_VCS]),
     .req_route(req_route[PORT_CORE*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .req_key(req_key[PORT_CORE*KEY_WIDTH +: KEY_WIDTH]),
+    .req_next_count(req_next_count[PORT_CORE*COUNT_WIDTH +: COUNT_WIDTH]),
+    .req_next_tail(req_next_tail[PORT_CORE*NUM_VCS +: NUM_VCS]),
+    .req_next_route(req_next_route[PORT_CORE*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .win_add(win_add[PORT_CORE*GRANT_WIDTH +: GRANT_WIDTH]),
     .grant_count(grant_count[PORT_CORE*GRANT_WIDTH +: GRANT_WIDTH]),
     .lane_valid(lane_valid[PORT_CORE*LANES +: LANES]),
@@ -439,6 +457,9 @@ module scoter_rtr
     .req_tail(req_tail[PORT_LLC*NUM_VCS +: NUM_VCS]),
     .req_route(req_route[PORT_LLC*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .req_key(req_key[PORT_LLC*KEY_WIDTH +: KEY_WIDTH]),
+    .req_next_count(req_next_count[PORT_LLC*COUNT_WIDTH +: COUNT_WIDTH]),
+    .req_next_tail(req_next_tail[PORT_LLC*NUM_VCS +: NUM_VCS]),
+    .req_next_route(req_next_route[PORT_LLC*ROUTE_WIDTH +: ROUTE_WIDTH]),
     .win_add(win_add[PORT_LLC*GRANT_WIDTH +: GRANT_WIDTH]),
     .grant_count(grant_count[PORT_LLC*GRANT_WIDTH +: GRANT_WIDTH]),
     .lane_valid(lane_valid[PORT_LLC*LANES +: LANES]),
@@ -471,6 +492,9 @@ module scoter_rtr
     .req_tail(req_tail),
     .req_route(req_route),
     .req_key(req_key),
+    .req_next_count(req_next_count),
+    .req_next_tail(req_next_tail),
+    .req_next_route(req_next_route),
     .win_add(win_add),
     .credit_return(credit_return),
     .grant_count(grant_count),

@@ -179,7 +179,7 @@ module scoter_write_queue
   end
 
   // checks
-  queue_never_overflows: assert property (@(posedge clk) disable iff (reset) next_count <= (POINTER_BITS+2)'(DEPTH));
-  read_hits_valid_entry: assert property (@(posedge clk) disable iff (reset) !read_enable || ((read_entry & entry_valid) != '0));
+  queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) next_count <= (POINTER_BITS+2)'(DEPTH));
+  read_hits_valid_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0) !read_enable || ((read_entry & entry_valid) != '0));
 
 endmodule
