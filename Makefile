@@ -18,9 +18,9 @@ ci: ci-model ci-function ci-port ci-equiv ci-early
 ci-model:
 	cd model && python3 -m unittest -q
 
-# lock, design, bench and mutants of the router's RTL and testbench
+# lock, design, bench, coverage and mutants of the router's RTL and testbench
 ci-function:
-	signoff run signoff/scoter_rtr.toml --only lock,design,bench,mutants --out $(CI)/function -j $(SIGNOFF_CORES)
+	signoff run signoff/scoter_rtr.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(SIGNOFF_CORES)
 
 # the partition through placement, held to its floorplan and scan targets
 ci-port: port-place port-check port-check-cases
