@@ -7,6 +7,7 @@ include flow/scoter_rtr/top.mk
 include flow/scoter_port/port.mk
 include tools/equiv.mk
 include model/model.mk
+include flow/checks/checks.mk
 
 CI := build/ci
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,203 @@
+============================
+Scoter-RTR checks of our own
+============================
+
+The sign-off command judges each level alone. A few things it does not look
+at: whether the scan chains really shift, whether a control output is
+unknown after reset, the floorplan and cell-mix targets of the
+specification, the size of the B0 ECO, and timing across the partition
+boundary with both levels loaded together. We cover these with short scripts
+in ``flow/checks``, run from the repository root with ``make checks``. Every
+check runs, and the target fails if any of them failed. ``make
+checks-cases`` runs each check on its bad case and fails if one of them
+passes. The simulator and layout tool commands stand in
+``tools/checks.mk``, and the results land in ``build/checks``.
+
+Each check fails when it cannot run: a missing file, a missing summary line
+in a tool's log, a tool's non-zero exit or a level that has not reached the
+stage the check needs. A check of the top that cannot run yet is reported as
+a failure with its reason, never as a pass.
+
+Checks
+======
+
+The results below come from one ``make checks`` run on the partition's
+final layout (58,087 cells, rebuilt after run 003c, not yet read by
+sign-off) and on the top at ``route_global``, with the top's own chains not
+yet stitched and no routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 26 24
+
+   * - check
+     - reads
+     - limit
+     - fails on, and its bad case
+     - last result
+   * - scan shift, partition
+     - ``build/scoter_port/final/scoter_port.v``, the kit's cell models
+     - every chain gives back the pattern after exactly its length
+     - a broken, short or long chain, or an unknown bit; chain 3 opened at
+       its middle flop in a copy made at run time (``--cut 3``)
+     - pass, 8 chains of 708 to 709 flops; the cut chain fails with 64 of
+       64 bits unknown
+   * - scan shift, top
+     - the netlist of the top's newest layout and the partition's routed
+       netlist
+     - as above, for all 53 chains
+     - as above
+     - fail, because the top's own chains 48 to 52 are tied low and not
+       stitched yet; the 48 partition chains shift through the top
+   * - unknown controls, top RTL
+     - ``design.json``'s files, the bank model, the cell models
+     - no ``*_out_valid``, ``*_in_credit``, ``ahb_hreadyout`` or
+       ``ahb_hresp`` bit unknown
+     - any unknown bit; the AHB slave's transfer state without its reset
+       (``unreset_ahb_state.sed``)
+     - pass, 14 outputs over 72 cycles; the bad case fails with 18 unknown
+       samples
+   * - unknown controls, partition netlist
+     - ``build/scoter_port/synth/scoter_port.v``
+     - no ``req_*``, ``win_add``, ``credit_return`` or ``lane_valid`` bit
+       unknown
+     - any unknown bit
+     - pass, 10 outputs over 72 cycles
+   * - partition utilization
+     - the synthesized netlist, ``2_1_floorplan.def``
+     - 45.5% to 46.5%
+     - a core that does not hold the netlist at 46%; ``utilization_bad.def``
+       (a 200 x 81 um core)
+     - pass, 6,498.1 um2 in 189.432 x 74.520 um, 46.03%; bad case 40.1%
+   * - channels between partitions
+     - ``build/scoter_rtr/floorplan.def``, the partition's abstract
+     - 15.000 um
+     - a wider plain channel; ``channels_bad.def`` (E moved 2 um right)
+     - pass, five channels of 15.000 um; bad case 17.000 um
+   * - notch
+     - the same DEF
+     - 20% to 30% of the bounding box
+     - a notch outside the band; ``notch_bad.def`` (a 100 x 100 um corner)
+     - pass, 22.3%; bad case 5.0%
+   * - SLVT share
+     - each level's final DEF, the top's newest layout until it is routed
+     - at most 25% of the cells at each level
+     - a larger share; ``slvt_bad.def`` (30%)
+     - pass, partition 12.5%, top 22.3% at ``route_global``
+   * - hold buffers
+     - the same DEFs, the cells' LEFs
+     - under 8% of the cell area at each level
+     - a larger share, or a level with no clock tree; ``hold_bad.def``
+       (13.2%)
+     - pass, partition 4.07% (3,556 buffers), top 0.65% (671) at
+       ``route_global``
+   * - B0 ECO estimate
+     - each level's final DEF and parasitics
+     - at most 4% of the instances changed, hold buffers under 8% of the
+       cell area, at each level
+     - either limit; a level without a routed layout;
+       ``eco_estimate_bad.txt`` (6.25% changed, 8.5% hold area)
+     - partition 0.80% (255 added, 211 resized of 58,091), hold buffers
+       4.16%; top not estimated (no routed top), so the check fails
+   * - flat timing
+     - both levels' netlists, the partition's parasitics for each of its six
+       copies, the top's once it is routed
+     - setup and hold slack of at least 0 in both modes at SS and FF
+     - negative slack, a missing extraction, or a top without parasitics;
+       a partition layout that no extraction belongs to
+     - fail, because the top has no parasitics yet; with ideal top wires,
+       setup 19.2 ps (func, SS) and hold 0.3 ps (func, FF), and 9.4 ps of
+       hold across the boundary (FF)
+
+Scan shift
+==========
+
+The script traces every chain through the netlist from ``scan_in[k]`` to
+``scan_out[k]``, through buffers, inverters and, at the top, into a
+partition copy and out again. The trace gives each chain its length and the
+number of inversions on it. Every SDFH flop inverts, because its only output
+is QN, and so does every inverter on the chain. A pattern that enters as
+``b`` therefore leaves as ``b`` after an even number of inversions and as
+``not b`` after an odd one. So far every chain has an even count.
+
+A generated testbench then holds ``scan_en`` and ``test_mode`` at 1, clocks
+every clock port at 10 ns and drives a pseudo-random pattern into each
+chain for its length plus 64 cycles. Simulation starts from the unknown
+state of every flop, so before the first bit arrives the scan output must be
+unknown. A known bit there means the chain is shorter than traced. After
+that every bit must equal the pattern, inverted as traced. A chain whose
+trace failed is still simulated with the longest traced length, so the
+simulator shows the fault too.
+
+Unknown control outputs
+=======================
+
+The testbench holds every input at 0, the resets asserted for 12 rclk
+cycles, and releases them. It samples the control outputs at every falling
+rclk edge from the 8 last cycles of reset through 64 cycles after it.
+Note that the RTL simulation takes the else branch of an ``if`` on an
+unknown condition, so a register without a reset that is loaded from known
+inputs looks clean after one cycle. The bad case therefore removes the reset
+of a register that keeps its own value (the AHB transfer state). The
+partition's synthesized netlist runs with the kit's cell models, which are
+more pessimistic.
+
+Floorplan targets
+=================
+
+Utilization is counted as the partition's floorplan script counts it: the
+cells of the synthesized netlist, every flop at the size of its scan twin,
+and the four banks, over the core of the rows. Rounding the rows and sites
+moves it by about 0.1%, so the band is half a point either way.
+
+A channel is the gap between two partitions that face each other with no
+third one between them. A gap that holds a placement region (the knee band
+between W and LLC) is not a plain channel and is listed but not judged. The
+notch is the corner of the die that the placement blockage covers, or the
+area that a rectilinear die outline leaves out of its bounding box.
+
+Cell mix and hold buffers
+=========================
+
+Both shares count logic cells alone: no fillers, tap cells, decaps, banks
+or partitions. A hold buffer is an instance whose name starts with
+``hold``. The layout tool's hold repair gives that name to every buffer it
+inserts, and no other step uses it. A level without clock tree buffers
+(``clkbuf_*``) has not been through hold repair, so its count would mean
+nothing and the check fails there.
+
+B0 ECO estimate
+===============
+
+The estimate loads the level's final DEF with its parasitics at SS and FF,
+the A0 constraints, and then the B0 margins: 10 ps of hold uncertainty on
+every clock and a 100 ps transition limit on the data nets. It repairs
+slew first and hold second, on a scratch copy that is never saved, and
+counts the instances that were added or resized. The parasitics are those of
+the sign-off run that read this very DEF, found by its hash, and otherwise
+the layout's own extraction, which is the same at every corner. New nets
+have no extracted wires, and the cells that legalization would move are not
+counted, so the figure is a lower bound of the real ECO. On the current
+partition the B0 margins leave hold positive before repair (8.6 ps at FF)
+and 199 pins over 100 ps, so the work is nearly all slew repair.
+
+Flat timing
+===========
+
+The router is linked flat from the netlist of the top's newest layout and
+the partition's routed netlist. Each of the six copies reads the partition's
+parasitics with ``-path``, and the top reads its own once it is routed. The
+constraints are the top's, with the clocks propagated. The run is made once
+for each mode and corner, and the partition's own sign-off figures stand
+beside the flat ones when sign-off has read the same layout.
+
+Besides the worst path of each run, the script reports the worst setup and
+hold path through a partition pin, which neither level sees alone. The clock
+arrival at every register is listed for each clock, each copy and the top's
+own logic. In the last run the partitions' registers were clocked 355 to
+443 ps after the rclk port and the top's 369 to 412 ps, so flat skew on rclk
+was 88 ps against 44 ps inside the top and 69 ps inside a partition. The
+worst hold paths were the AHB write data inputs (0.3 ps at FF) and, across
+the boundary, a request key from LLC into the allocator (9.4 ps at FF).
+These figures rest on ideal top wires and will change once the top is
+extracted.

@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Find the extracted parasitics of a routed level: a sign-off run's that read its very layout, else its own."""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_run(layout, pattern):
+    """The newest sign-off run that read this DEF, with its netlist and figures."""
+    if not os.path.exists(layout):
+        return None
+    want = sha256(layout)
+    for folder in sorted(glob.glob(pattern), key=os.path.getmtime, reverse=True):
+        report = os.path.join(folder, "report.json")
+        if not os.path.exists(report):
+            continue
+        with open(report) as handle:
+            data = json.load(handle)
+        if data.get("inputs", {}).get(layout) != want:
+            continue
+        netlist = os.path.join(folder, "layout", "final.v")
+        if os.path.exists(netlist) and os.path.exists(os.path.join(folder, "parasitics", "SS.spef")):
+            return {"source": folder, "netlist": netlist, "figures": data.get("figures", {}),
+                    "spef": {corner: os.path.join(folder, "parasitics", "%s.spef" % corner) for corner in ("SS", "TT", "FF")}}
+    return None
+
+
+def find(layout, pattern, netlist, spef):
+    """Sign-off's extraction, or the layout's own written with it, which is the same at every corner."""
+    run = signoff_run(layout, pattern)
+    if run:
+        return run
+    for path in (layout, netlist, spef):
+        if not os.path.exists(path):
+            return None
+    if min(os.path.getmtime(netlist), os.path.getmtime(spef)) < os.path.getmtime(layout) - 60:
+        return None
+    return {"source": "own extraction", "netlist": netlist, "figures": {},
+            "spef": {corner: spef for corner in ("SS", "TT", "FF")}}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--runs", required=True, help="wildcard of the level's sign-off run folders")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    arguments = parser.parse_args()
+    found = find(arguments.layout, arguments.runs, arguments.netlist, arguments.spef)
+    if not found:
+        return 1
+    print(found["spef"]["SS"], found["spef"]["FF"])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
