@@ -30,6 +30,16 @@ module scoter_alloc
 
   logic reset;
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge rclk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][COUNT_BITS-1:0]       request_count;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0]                       request_tail;
   logic [NUM_PORTS-1:0][NUM_VCS-1:0][ROUTE_BITS-1:0]       request_route;
@@ -240,7 +250,7 @@ module scoter_alloc
         assign held[o] = locked[o][v] && owner[o][v] == PORT_BITS'(p);
       end
 
-      one_lock_per_vc: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+      one_lock_per_vc: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
         (held & (held - 1'b1)) == '0)
         else $error("VC %0d of input %0d holds two output VCs", v, p);
     end

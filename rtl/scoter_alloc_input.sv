@@ -31,6 +31,16 @@ module scoter_alloc_input
   output logic [NUM_VCS-1:0][1:0]                   lane_base
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge rclk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int LEFT_BITS = 4;
   localparam int LEVEL_BITS = 2 * NUM_SUBCHANNELS;
   localparam int WINDOW_BITS = $clog2(WINDOW_DEPTH + 1);
@@ -224,32 +234,32 @@ module scoter_alloc_input
   // The reset pipeline starts unknown in a four-state simulator, so the
   // checks are held off until reset is a known 0.
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_check
-    window_not_negative: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    window_not_negative: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       window_sum[v] >= SUM_BITS'(grant_next[v]))
       else $error("window count of VC %0d below zero", v);
 
-    window_within_depth: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    window_within_depth: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       window[v] <= WINDOW_BITS'(WINDOW_DEPTH))
       else $error("window count of VC %0d above the window depth", v);
 
-    request_covers_inflight: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    request_covers_inflight: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       (COUNT_BITS + 2)'(count[v]) + (tail[v] ? (COUNT_BITS + 2)'(next_count[v]) : '0) >= (COUNT_BITS + 2)'(unseen[v]))
       else $error("request of VC %0d shows fewer flits than are in flight", v);
 
-    lanes_within_served_packet: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    lanes_within_served_packet: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       lanes[v] == '0 || left[v][0])
       else $error("VC %0d holds lanes after its served packet is granted", v);
 
-    grant_within_lanes: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    grant_within_lanes: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       (grant[v] & ~lanes[v]) == '0)
       else $error("VC %0d granted beyond its lanes", v);
 
-    grant_within_remaining: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    grant_within_remaining: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       (grant[v] & ~left[v][NUM_SUBCHANNELS-1:0]) == '0)
       else $error("VC %0d granted beyond its tail", v);
   end
 
-  lanes_within_input: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+  lanes_within_input: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
     $countones(grant) <= NUM_SUBCHANNELS)
     else $error("more than four flits granted at one input");
 

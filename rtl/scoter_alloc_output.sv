@@ -26,6 +26,16 @@ module scoter_alloc_output
   output logic [NUM_VCS-1:0][1:0]                                 xbar_start
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge rclk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_BITS = $clog2(CREDITS_PER_VC + 1);
 
   logic [NUM_VCS-1:0][PORT_BITS-1:0]         source_next;
@@ -199,24 +209,24 @@ module scoter_alloc_output
   end
 
   // invariants
-  sub_channels_within_output: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+  sub_channels_within_output: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
     $countones(take) <= NUM_SUBCHANNELS)
     else $error("more than four flits granted at one output");
 
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_check
-    credit_not_negative: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    credit_not_negative: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       credit_sum[v] >= $countones(take[v]))
       else $error("credit count of VC %0d below zero", v);
 
-    credit_within_buffer: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    credit_within_buffer: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       credit[v] <= CREDIT_BITS'(CREDITS_PER_VC))
       else $error("credit count of VC %0d above Q", v);
 
-    locked_to_owner: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    locked_to_owner: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       !(locked[v] && take[v][0]) || candidate[v][owner[v]])
       else $error("output VC %0d granted to an input that does not hold it", v);
 
-    one_candidate: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    one_candidate: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       (candidate[v] & (candidate[v] - 1'b1)) == '0)
       else $error("output VC %0d has more than one candidate", v);
   end

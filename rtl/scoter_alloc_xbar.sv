@@ -20,6 +20,16 @@ module scoter_alloc_xbar
   output logic [NUM_SUBCHANNELS-1:0]                         xbar_select_valid
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge rclk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [NUM_VCS-1:0][GRANT_BITS-1:0]                  take;
   logic [NUM_VCS-1:0][1:0]                             base;
   logic [NUM_VCS-1:0][PORT_BITS-1:0]                   slot;
@@ -75,7 +85,7 @@ module scoter_alloc_xbar
   end
 
   for (genvar s = 0; s < NUM_SUBCHANNELS; s++) begin : g_check
-    one_lane_per_sub_channel: assert property (@(posedge rclk) disable iff (reset !== 1'b0)
+    one_lane_per_sub_channel: assert property (@(posedge rclk) disable iff (reset !== 1'b0 || !checks_armed)
       (hit[s] & (hit[s] - 1'b1)) == '0)
       else $error("sub-channel %0d of output %0d selected twice", s, OUTPUT_INDEX);
   end

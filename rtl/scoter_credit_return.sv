@@ -16,6 +16,16 @@ module scoter_credit_return
   output logic [NUM_SUBCHANNELS-1:0][VC_BITS-1:0] credit_vc
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int OWED_BITS = $clog2(CREDITS_PER_VC + 1);
   localparam int DELAY_BITS = $clog2(CREDIT_START_DELAY);
   localparam int LIMIT = NUM_SUBCHANNELS;
@@ -115,7 +125,7 @@ module scoter_credit_return
       end
     end
 
-    owed_within_buffer: assert property (@(posedge clk) disable iff (reset !== 1'b0) owed[r] <= OWED_BITS'(CREDITS_PER_VC));
+    owed_within_buffer: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) owed[r] <= OWED_BITS'(CREDITS_PER_VC));
   end
 
   // credit register

@@ -43,6 +43,16 @@ module scoter_input_unit
   output logic [2:0]                                  rx_flits
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SEQ_BITS = 6;
   localparam int COUNT_MAX_BITS = 6;
 
@@ -582,12 +592,12 @@ module scoter_input_unit
       end
     end
 
-    grant_within_window: assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_count[v] <= present);
-    window_within_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0) allocated[v] <= 3'(WINDOW_DEPTH));
-    stored_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) unfetched[v] <= COUNT_MAX_BITS'(CREDITS_PER_VC));
-    fill_follows_head: assert property (@(posedge clk) disable iff (reset !== 1'b0) slot_add(head_slot[v], allocated[v]) == ((fill_seq[v] >= 4'(WINDOW_DEPTH)) ? 3'(fill_seq[v] - 4'(WINDOW_DEPTH)) : fill_seq[v][2:0]));
-    fetch_follows_arrival: assert property (@(posedge clk) disable iff (reset !== 1'b0) seq_distance(arrive_seq[v], fetch_seq[v]) == ((unfetched[v] == COUNT_MAX_BITS'(CREDITS_PER_VC)) ? '0 : unfetched[v]));
-    bypass_or_refill: assert property (@(posedge clk) disable iff (reset !== 1'b0) bypass_count[v] == '0 || refill_count[v] == '0);
+    grant_within_window: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) grant_count[v] <= present);
+    window_within_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) allocated[v] <= 3'(WINDOW_DEPTH));
+    stored_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) unfetched[v] <= COUNT_MAX_BITS'(CREDITS_PER_VC));
+    fill_follows_head: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) slot_add(head_slot[v], allocated[v]) == ((fill_seq[v] >= 4'(WINDOW_DEPTH)) ? 3'(fill_seq[v] - 4'(WINDOW_DEPTH)) : fill_seq[v][2:0]));
+    fetch_follows_arrival: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) seq_distance(arrive_seq[v], fetch_seq[v]) == ((unfetched[v] == COUNT_MAX_BITS'(CREDITS_PER_VC)) ? '0 : unfetched[v]));
+    bypass_or_refill: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) bypass_count[v] == '0 || refill_count[v] == '0);
   end
 
   // tail bits at the request unit's scan position

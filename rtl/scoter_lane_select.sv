@@ -22,6 +22,16 @@ module scoter_lane_select
   output logic [NUM_SUBCHANNELS-1:0][FLIT_BITS-1:0]            lane_data
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // first lane of each VC, as a saturating count in thermometer code
   // (bit j: count > j), so that the sums over the VCs stay shallow
   function automatic logic [NUM_SUBCHANNELS-1:0] thermometer_add(input logic [NUM_SUBCHANNELS-1:0] a, input logic [NUM_SUBCHANNELS-1:0] b);
@@ -152,6 +162,6 @@ module scoter_lane_select
     end
   end
 
-  grants_fit_lanes: assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_total <= 6'(NUM_SUBCHANNELS));
+  grants_fit_lanes: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) grant_total <= 6'(NUM_SUBCHANNELS));
 
 endmodule

@@ -38,6 +38,16 @@ module scoter_request_unit
   output logic [NUM_VCS-1:0][ROUTE_BITS-1:0]         req_next_route
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int SEQ_BITS = 6;
   localparam int FLITS_BITS = 6;
   localparam int AGE_BITS = 6;
@@ -305,13 +315,13 @@ module scoter_request_unit
     //
     // The reset pipeline starts unknown in a four-state simulator, so the
     // checks are held off until reset is a known 0.
-    grant_only_counted: assert property (@(posedge clk) disable iff (reset !== 1'b0) FLITS_BITS'(grant_count[v]) <= current_count);
-    grant_only_shown: assert property (@(posedge clk) disable iff (reset !== 1'b0) route_valid || grant_count[v] == '0);
-    waiting_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0) waiting <= FLITS_BITS'(CREDITS_PER_VC));
+    grant_only_counted: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) FLITS_BITS'(grant_count[v]) <= current_count);
+    grant_only_shown: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) route_valid || grant_count[v] == '0);
+    waiting_within_credits: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) waiting <= FLITS_BITS'(CREDITS_PER_VC));
     assign counted = (FLITS_BITS+1)'(current_count) + (FLITS_BITS+1)'(next_count) + (FLITS_BITS+1)'(unscanned) + (FLITS_BITS+1)'(arrive_count[v]);
 
-    counts_add_up: assert property (@(posedge clk) disable iff (reset !== 1'b0) counted == (FLITS_BITS+1)'(buffered));
-    next_only_with_tail: assert property (@(posedge clk) disable iff (reset !== 1'b0) req_next_count[v] == '0 || req_tail[v]);
+    counts_add_up: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) counted == (FLITS_BITS+1)'(buffered));
+    next_only_with_tail: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) req_next_count[v] == '0 || req_tail[v]);
   end
 
 endmodule

@@ -31,6 +31,16 @@ module scoter_write_queue
   output logic [63:0]                         read_data
 );
 
+  // Checks start once reset has been seen, because a random start holds
+  // unrelated values in every register until then.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = WRITE_QUEUE_DEPTH;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
@@ -179,7 +189,7 @@ module scoter_write_queue
   end
 
   // checks
-  queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0) next_count <= (POINTER_BITS+2)'(DEPTH));
-  read_hits_valid_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0) !read_enable || ((read_entry & entry_valid) != '0));
+  queue_never_overflows: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) next_count <= (POINTER_BITS+2)'(DEPTH));
+  read_hits_valid_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) !read_enable || ((read_entry & entry_valid) != '0));
 
 endmodule
