@@ -17,10 +17,12 @@ Every port has a link partner on each side. The upstream partner keeps a
 credit count per VC, which starts at 0 after reset, and sends a flit on a VC
 only when it holds a credit for it. It can use any of the four sub-channels,
 several for one VC, and puts the earlier flit of a VC on the lower
-sub-channel. The downstream partner returns a credit a set number of cycles
-after each flit (3 unless a run changes it, with optional jitter), at most
-four a cycle, and a run can withhold the credits of any output VC to stall
-it. After an rclk reset each downstream partner returns its 40 credits per
+sub-channel. A run can also give it a list of burst sizes for one VC, and it
+then sends exactly the next size of that VC's flits in one cycle as soon as
+it holds the credits. The downstream partner returns a credit a set number of
+cycles after each flit (3 unless a run changes it, with optional jitter), at
+most four a cycle, and a run can withhold the credits of any output VC to
+stall it. After an rclk reset each downstream partner returns its 40 credits per
 VC 16 cycles after its own reset ends, as the router does.
 
 The partners sample and drive the router at the falling edge of rclk. A flit
@@ -45,6 +47,9 @@ output that the reference route gives them. It checks that:
 * at the end of a run, after a drain, nothing is lost or duplicated, every
   upstream partner holds 40 credits for every VC again, and every downstream
   count adds up to 40.
+
+A run can also trace the flits that leave each output, with their input, VC
+and head bit. The ranking checks read the order of heads from this trace.
 
 Every flit carries its input and VC in data bits [12:7] and a packet number
 in bits [31:13]. A head keeps the destination in bits [6:0], as the interface
@@ -111,11 +116,13 @@ number of errors. A watchdog ends a run after 30,000 cycles.
      - 6
    * - ``ahb``
      - every register, unmapped addresses, back-to-back writes and reads,
-       HSEL low, every wrong HSIZE, counters after traffic, counter writes,
-       accesses while ``rrst_n`` is held low
-     - defaults, read-back, wait states, two-cycle ERROR, counters against
-       the scoreboard and modulo 2^32, ERROR for counters and OKAY for
-       CONFIG, WEIGHT and STATUS during an rclk reset
+       HSEL low, every wrong HSIZE, counters after traffic, a write to each
+       of the twelve counters, counter writes during traffic, accesses while
+       ``rrst_n`` is held low
+     - defaults, read-back, wait states, two-cycle ERROR, every counter
+       reads back its written value, counters against the scoreboard and
+       modulo 2^32, ERROR for counters and OKAY for CONFIG, WEIGHT and
+       STATUS during an rclk reset
      - 6
    * - ``latency``
      - one packet at a time (1 and 4 flits) from every input to every output
@@ -127,19 +134,26 @@ number of errors. A watchdog ends a run after 30,000 cycles.
      - throughput at least 2.8 flits per output per cycle
      - 3
    * - ``bank``
-     - two VCs of one input in step (two flits each a cycle) and four VCs in
-       step (one single-flit packet each a cycle) while their outputs hold no
-       credits, then released together, then with credits trickling back
-     - no flit lost or reordered when writes and refills meet on one bank
+     - two passes of 240 flits on every VC of every port in bursts of one to
+       four flits a cycle, tails on alternate flits; two VCs of one input in
+       step (two flits each a cycle) and four VCs in step (one single-flit
+       packet each a cycle) while their outputs hold no credits, then released
+       together, then with credits trickling back
+     - tail bits kept through the banks at every sequence number and place
+       in a burst; no flit lost or reordered when writes and refills meet on
+       one bank
      - 1, 5
    * - ``packets``
      - two and three heads of one VC number for one output VC holding 1 to 3
-       credits, with equal keys and after one input's burst; back-to-back
+       credits, with equal keys and after one input's burst; with shift 0,
+       six heads of one VC number on every output VC, every VC number at once
+       on every output from 42 maps of VCs to inputs, and heads behind a held
+       output VC that differ in age or in waiting flits; back-to-back
        packets of 1 to 5 flits on one VC to changing outputs, alone and under
        load
      - one head granted, lower input first on equal keys and the better key
-       first otherwise, credits never exceeded, packets unbroken and on their
-       own routes
+       first otherwise, the rank order of the next section, credits never
+       exceeded, packets unbroken and on their own routes
      - 2, 4
    * - ``onevc``
      - one VC alone sending a 700-flit packet; then a VC of weight 0 against
@@ -192,6 +206,43 @@ reading:
   keys when their VCs have the same waiting count and have never sent. A VC
   that has just sent 40 flits ranks below one that has sent nothing under the
   default smoothing shift, and ties with it under shift 0.
+* The ranking checks of the ``packets`` run set the smoothing shift to 0.
+  A VC that sent nothing in the cycle before then has ``sent_avg`` 0, so two
+  heads that arrive at the same edge with the same number of flits have equal
+  keys, and keep them while they wait. The expected order follows from the
+  key and the tie rules alone:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - heads
+       - expected
+     * - six inputs, one VC number, one output, 4 flits each, same edge
+       - heads leave in input order, N first and LLC last
+     * - VC v from input (a v + b) mod 7 (none where that is 6), one output,
+         4 flits each, same edge, for a = 1 to 6 and b = 0 to 6
+       - heads leave in input order, whatever their VC numbers
+     * - two heads behind a packet that holds the output VC, the higher input
+         20 cycles before the lower one, 4 flits each
+       - the older head leaves first (its age key is 5 higher)
+     * - the same, arriving together, 9 flits against 2
+       - the head with 9 flits waiting leaves first (a ratio of 9 or 10
+         against 8)
+
+  In the second case every candidate offers four flits, so the one ranked
+  first takes all four sub-channels and the others follow in rank order. The
+  42 maps bring every pair of VC numbers together with every ordered pair of
+  inputs.
+* Flit s of a VC is stored under sequence number s modulo 40. In the
+  ``bank`` run a burst list of ten fours and a one, repeated over 240 flits,
+  places every sequence number at every position of a burst after the first
+  40 flits, whatever number the VC starts at. The tail bit of flit i is set
+  when i + i/40 is odd, so it differs from that of the flit stored under the
+  same number 40 flits before. A second pass of 240 flits inverts every tail
+  bit, so each sequence number and burst position also meets the value that
+  the first pass left clear there. The VC never runs empty after its first
+  flits, so the later ones reach the head window from the banks with their
+  stored tail bits.
 * One VC alone must send at least 2 flits a cycle, measured as at least 396
   flits in 200 cycles inside one packet. Back-to-back packets of one VC pay
   the gap between a tail and the next head, so only spaced packets get the

@@ -837,6 +837,17 @@ module scoter_rtr_tb;
     wait_cycles(20);
     ahb_check_all_counters("counters after traffic");
 
+    // every counter takes a written value
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [31:0] rx_value = {8'hA0 + 8'(p), 24'(links.random32())};
+      logic [31:0] tx_value = {8'hC0 + 8'(p), 24'(links.random32())};
+      ahb_expect_write(ADDRESS_RX_FLITS + 12'(4 * p), rx_value, 1'b0, "counter write");
+      ahb_expect_write(ADDRESS_TX_FLITS + 12'(4 * p), tx_value, 1'b0, "counter write");
+      links.rx_count[p] = int'(rx_value);
+      links.tx_count[p] = int'(tx_value);
+    end
+    ahb_check_all_counters("every counter after a write");
+
     // a counter takes a written value, then counts on, modulo 2^32
     ahb_expect_write(ADDRESS_RX_FLITS + 12'h4, 32'h1234_5678, 1'b0, "counter write");
     ahb_expect_write(ADDRESS_TX_FLITS + 12'h10, 32'hFFFF_FFFE, 1'b0, "counter write");
@@ -928,7 +939,57 @@ module scoter_rtr_tb;
       fail($sformatf("saturation throughput %0.3f flits per output per cycle, goal 2.8", throughput));
   endtask
 
+  // Every VC of every port takes flits in bursts of ten fours and a one, so
+  // that over six rounds of its 40 sequence numbers each number is reached at
+  // each place within a cycle's burst. Tails fall on alternate flits, shifted
+  // by one each round, so every tail bit differs from the one stored 40 flits
+  // before, and the second pass of 240 flits sets the tails that the first
+  // left clear. The VC never runs empty after its first flits, so the rest
+  // come back to the window from the banks with their stored tail bits.
+  task automatic tail_bursts();
+    localparam int FLITS = 6 * Q;
+    int sizes [$] = '{4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 1};
+    int length;
+    int packets;
+    int total;
+    int size;
+    int vc;
+
+    full_rate();
+    for (int step = 0; step < NUM_VCS; step++) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        vc = (step + port) % NUM_VCS;
+        links.burst_vc[port] = vc;
+        links.scatter[port] = 1'b1;
+        length = 0;
+        packets = 0;
+        for (int i = 0; i < 2 * FLITS; i++) begin
+          length++;
+          if ((i + i / Q + i / FLITS) % 2 == 1 || i % FLITS == FLITS - 1) begin
+            links.queue_to(port, vc, (port + 1 + packets % 2) % NUM_PORTS, length);
+            packets++;
+            length = 0;
+          end
+        end
+        for (int pass = 0; pass < 2; pass++) begin
+          total = 0;
+          for (int i = 0; total < FLITS; i++) begin
+            size = sizes[i % sizes.size()];
+            if (total + size > FLITS)
+              size = FLITS - total;
+            links.burst[port].push_back(size);
+            total += size;
+          end
+        end
+      end
+      wait_delivered(2000, "tail bits in bursts");
+    end
+    full_rate();
+  endtask
+
   task automatic run_bank();
+    tail_bursts();
+
     // two VCs of W in step, their windows full because their outputs hold no credits
     starve_output_vc(EAST, 0, 0, SOUTH);
     starve_output_vc(NORTH, 3, 0, SOUTH);
@@ -998,6 +1059,98 @@ module scoter_rtr_tb;
     traffic_with_stalls(500, 50);
   endtask
 
+  // Rank order with the smoothing shift at 0, where a VC that did not send in
+  // the cycle before has sent_avg 0, so its key follows from its waiting flits
+  // and its age alone.
+  task automatic rank_order();
+    string want;
+    string seen;
+    int source;
+    int target;
+    int ahead;
+    int behind;
+    int holder;
+
+    set_config(32'h0);
+    full_rate();
+    links.trace_on = 1'b1;
+
+    // six heads of one VC number at once, equal keys
+    for (int vc = 0; vc < NUM_VCS; vc++)
+      for (target = 0; target < NUM_PORTS; target++) begin
+        links.trace[target].delete();
+        @(posedge rclk);
+        for (source = 0; source < NUM_PORTS; source++)
+          links.queue_to(source, vc, target, 4);
+        wait_delivered(300, "six heads on one output VC");
+        seen = links.heads_at(target, vc);
+        if (seen != "N E S W core LLC")
+          fail($sformatf("equal keys on %s VC %0d: heads from %s, expected N E S W core LLC", port_name(target),
+                         vc, seen));
+        wait_cycles(3);
+      end
+
+    // Every VC number at one output at once, equal keys. VC v comes from
+    // input (a * v + b) mod 7, or from no input where that is 6, so over the
+    // 42 maps each pair of VC numbers meets every ordered pair of inputs. The
+    // first candidate's four flits fill the output, so the heads leave in
+    // input order, whatever their VC numbers.
+    for (target = 0; target < NUM_PORTS; target++)
+      for (int scale = 1; scale < 7; scale++)
+        for (int offset = 0; offset < 7; offset++) begin
+          links.trace[target].delete();
+          @(posedge rclk);
+          for (int vc = 0; vc < NUM_VCS; vc++)
+            if ((scale * vc + offset) % 7 < NUM_PORTS)
+              links.queue_to((scale * vc + offset) % 7, vc, target, 4);
+          want = "";
+          for (source = 0; source < NUM_PORTS; source++)
+            if (source != (scale * NUM_VCS + offset) % 7)
+              want = {want, want == "" ? "" : " ", port_name(source)};
+          wait_delivered(200, "every VC number on one output");
+          seen = links.heads_at(target, -1);
+          if (seen != want)
+            fail($sformatf("equal keys on %s, VC v from input (%0d v + %0d) mod 7: heads from %s, expected %s",
+                           port_name(target), scale, offset, seen, want));
+          wait_cycles(3);
+        end
+
+    // A head that has waited longer ranks first, and so does one with more
+    // flits waiting, whatever the input. Both wait behind a packet that holds
+    // the output VC.
+    for (int vc = 0; vc < NUM_VCS; vc++)
+      for (int by_age = 0; by_age < 2; by_age++) begin
+        target = (vc + 1 + 2 * by_age) % NUM_PORTS;
+        holder = (vc + 3 * by_age) % NUM_PORTS;
+        ahead = (holder == LLC) ? CORE : LLC;
+        behind = (holder == NORTH) ? EAST : NORTH;
+        starve_output_vc(target, vc, 2, holder);
+        links.trace[target].delete();
+        links.queue_to(holder, vc, target, 6);
+        wait_cycles(12);
+        if (by_age == 1) begin
+          links.queue_to(ahead, vc, target, 4);
+          wait_cycles(20);
+          links.queue_to(behind, vc, target, 4);
+        end else begin
+          links.queue_to(ahead, vc, target, 9);
+          links.queue_to(behind, vc, target, 2);
+        end
+        wait_cycles(6);
+        links.withhold[target][vc] = 1'b0;
+        wait_delivered(300, "heads behind a held output VC");
+        want = $sformatf("%s %s %s", port_name(holder), port_name(ahead), port_name(behind));
+        seen = links.heads_at(target, vc);
+        if (seen != want)
+          fail($sformatf("%s on %s VC %0d: heads from %s, expected %s", by_age ? "older head" : "more flits waiting",
+                         port_name(target), vc, seen, want));
+        wait_cycles(3);
+      end
+
+    links.trace_on = 1'b0;
+    set_config(CONFIG_DEFAULT);
+  endtask
+
   task automatic run_packets();
     // two heads of one VC number for one output VC with 3 credits, equal keys
     starve_output_vc(EAST, 2, 3, NORTH);
@@ -1052,6 +1205,8 @@ module scoter_rtr_tb;
     links.withhold[EAST][4] = 1'b0;
     wait_delivered(200, "contention with shift 0");
     set_config(CONFIG_DEFAULT);
+
+    rank_order();
 
     // back-to-back packets on one VC to different outputs, alone
     for (int i = 0; i < 80; i++)

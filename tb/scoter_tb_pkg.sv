@@ -23,6 +23,13 @@ package scoter_tb_pkg;
     logic [31:0] packet_arrival;
   } flit_t;
 
+  // one flit seen at an output, for the ranking checks
+  typedef struct packed {
+    logic [2:0]  source;
+    logic [2:0]  vc;
+    logic        head;
+  } delivery_t;
+
   // The methods are called from the bench's falling-edge process, which
   // samples the router's outputs and drives its inputs. The arrays of queues
   // are dynamic because Verilator loses pushes to a fixed-size array of queues
@@ -50,6 +57,8 @@ package scoter_tb_pkg;
     int send_pointer [NUM_PORTS];
     int first_credit_edge [NUM_PORTS];
     int first_send_edge [NUM_PORTS];
+    int burst [][$];
+    int burst_vc [NUM_PORTS];
 
     // downstream receivers
     int held_credits [NUM_PORTS][NUM_VCS];
@@ -70,6 +79,8 @@ package scoter_tb_pkg;
     int packet_bound [NUM_PORTS][NUM_VCS];
     int rx_count [NUM_PORTS];
     int tx_count [NUM_PORTS];
+    bit trace_on;
+    delivery_t trace [][$];
     int rx_history [NUM_PORTS][HISTORY];
     int tx_history [NUM_PORTS][HISTORY];
     longint flits_sent;
@@ -118,8 +129,12 @@ package scoter_tb_pkg;
       source_queue = new[NUM_PORTS];
       return_due = new[NUM_PORTS];
       expected = new[NUM_PORTS];
+      burst = new[NUM_PORTS];
+      trace = new[NUM_PORTS];
+      trace_on = 1'b0;
       for (int p = 0; p < NUM_PORTS; p++) begin
         source_queue[p] = new[NUM_VCS];
+        burst_vc[p] = 0;
         return_due[p] = new[NUM_VCS];
         expected[p] = new[NUM_VCS];
         for (int v = 0; v < NUM_VCS; v++)
@@ -198,6 +213,8 @@ package scoter_tb_pkg;
         end
         rx_count[p] = 0;
         tx_count[p] = 0;
+        burst[p].delete();
+        trace[p].delete();
         for (int i = 0; i < HISTORY; i++) begin
           rx_history[p][i] = 0;
           tx_history[p][i] = 0;
@@ -399,7 +416,19 @@ package scoter_tb_pkg;
         data[64*k +: 64] = {random32(), random32()};
 
       if (cycle >= partner_ready[port] && send_enable[port] && random_below(100) < inject_percent[port]) begin
-        if (lockstep[port] != '0) begin
+        if (burst[port].size() != 0) begin
+          // exactly the next burst's count of flits of one VC, in one cycle
+          vc = burst_vc[port];
+          share = burst[port][0];
+          if (source_queue[port][vc].size() >= share && sender_credit[port][vc] >= share) begin
+            void'(burst[port].pop_front());
+            for (int i = 0; i < share; i++) begin
+              picked[count] = take_flit(port, vc);
+              picked_vc[count] = vc;
+              count++;
+            end
+          end
+        end else if (lockstep[port] != '0) begin
           // every VC of the group sends the same count in one cycle, so their
           // sequence numbers, and so their banks, stay in step
           share = LANES / $countones(lockstep[port]);
@@ -473,6 +502,8 @@ package scoter_tb_pkg;
                        port_name(source), port_name(port), vc, data, tail, want.data, want.tail));
 
       delivered[source][vc]++;
+      if (trace_on)
+        trace[port].push_back('{source: 3'(source), vc: 3'(vc), head: want.head});
       if (rate_source == source && rate_vc == vc && window_open)
         rate_flits++;
 
@@ -572,6 +603,15 @@ package scoter_tb_pkg;
         return 0;
       return transmit ? tx_history[port][(edge_number - back) % HISTORY]
                       : rx_history[port][(edge_number - back) % HISTORY];
+    endfunction
+
+    // sources of the heads traced on one output VC (any VC for -1), in order
+    function string heads_at(int port, int vc);
+      string found = "";
+      foreach (trace[port][i])
+        if (trace[port][i].head && (vc < 0 || int'(trace[port][i].vc) == vc))
+          found = {found, found == "" ? "" : " ", port_name(int'(trace[port][i].source))};
+      return found;
     endfunction
 
     // after a drain every credit must be back where it started
