@@ -9,3 +9,7 @@ picture_run = env QT_QPA_PLATFORM=offscreen $(PICTURE) -threads $(THREADS) -no_i
 # settings of the layout tool for the top's stages
 TOP_TOOL_SETTINGS := $(TOOLS_DIR)/top_layout.tcl
 export TOP_TOOL_SETTINGS
+
+# repair on extracted wires after the top's detailed route
+TOP_ROUTED_REPAIR := $(TOOLS_DIR)/top_routed_repair.tcl
+export TOP_ROUTED_REPAIR
