@@ -268,6 +268,13 @@ place. The pins on the two inner edges are placed by script, in the order of
 the partition pins that they meet, because the pin placer only uses the
 die's outer edges. They end 0.5 um inside the die.
 
+The pins are placed before the power grid, so some M7 pins on the top, bottom
+and inner edges come to lie on an M7 strap or beside it, and the router finds
+no way into them. The power grid stage moves each M7 pin within 0.1 um of a
+strap along its edge to the nearest track that no other pin takes, which in
+the first routed layout moved 123 of the 792 M7 pins, none by more than
+1.1 um.
+
 Track budget
 ============
 

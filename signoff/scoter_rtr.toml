@@ -31,8 +31,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after the floorplan"
 
-# Crossings between rclk and hclk, all in the AHB slave. Each request and
-# acknowledge is a level that the other side sees through two flops.
+# Crossings between rclk and hclk, all in the AHB slave, and the raw reset.
+# Each request and acknowledge is a level that the other side sees through
+# two flops.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_hclk.count_request", "u_ahb.u_hclk.config_request", "u_ahb.u_rclk.count_ack", "u_ahb.u_rclk.config_ack", "u_ahb.u_rclk.config_stale", "u_ahb.u_rclk.reset"]

@@ -30,6 +30,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 global_connect
 
+# edge pins off the M7 straps
+source [file dirname [info script]]/pin_clearance.tcl
+clear_pins_of_straps M7 0.1
+
 # Bump sites on a 35 um checkerboard, so that the bumps of one rail are about
 # 50 um apart. Each bump feeds the M9 straps of its net under its 16 um pad,
 # and those strap pieces are the block's supply pins and sign-off's sources.

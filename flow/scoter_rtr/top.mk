@@ -6,6 +6,7 @@ include flow/common/stages.mk
 
 TOP_FLOW := flow/scoter_rtr
 TOP_BUILD ?= build/scoter_rtr
+TOP_FINAL := $(TOP_BUILD)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Six threads on six fixed cores
@@ -20,23 +21,30 @@ PORT_VIEWS ?= build/scoter_port/views
 PROVISIONAL := $(TOP_BUILD)/provisional
 PORT_LEF ?= $(firstword $(wildcard $(PORT_VIEWS)/scoter_port.lef) $(PROVISIONAL)/scoter_port.lef)
 PORT_LIB ?= $(firstword $(wildcard $(PORT_VIEWS)/scoter_port_slow.lib) $(PROVISIONAL)/scoter_port.lib)
+PORT_FAST_LIB ?= $(PORT_VIEWS)/scoter_port_fast.lib
+PORT_GDS ?= build/scoter_port/final/scoter_port.gds
 TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/synth/scoter_rtr.v) $(PROVISIONAL)/scoter_rtr.v)
 TOP_SDC ?= $(if $(findstring $(PROVISIONAL),$(TOP_NETLIST)),$(PROVISIONAL)/scoter_rtr.sdc,constraints/scoter_rtr.sdc)
 
-export PLATFORM_DIR TOP_BUILD PORT_LEF PORT_LIB TOP_NETLIST TOP_SDC
+export PLATFORM_DIR TOP_BUILD PORT_LEF PORT_LIB PORT_FAST_LIB TOP_NETLIST TOP_SDC
 
-.PHONY: floorplan pdn place groute pictures
+.PHONY: floorplan pdn place groute pictures cts route final gds final-picture
 floorplan: $(TOP_BUILD)/floorplan.odb
 pdn: $(TOP_BUILD)/pdn.odb
 place: $(TOP_BUILD)/place.odb
 groute: $(TOP_BUILD)/groute.odb
 pictures: $(TOP_BUILD)/groute_congestion.png
+cts: $(TOP_BUILD)/cts.odb
+route: $(TOP_BUILD)/route.odb
+final: $(TOP_FINAL)/scoter_rtr.odb
+gds: $(TOP_FINAL)/scoter_rtr.gds
+final-picture: $(TOP_FINAL)/scoter_rtr.png
 
 LIBRARY_INPUTS := $(TOP_FLOW)/libraries.tcl $(PORT_LIB) $(TOP_SDC) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS)
 
 $(TOP_BUILD)/floorplan.sha: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/check_tracks.tcl $(LIBRARY_INPUTS) $(PORT_LEF) $(TOP_NETLIST) FORCE
 	$(hash_inputs)
-$(TOP_BUILD)/pdn.sha: $(TOP_FLOW)/pdn.tcl $(LIBRARY_INPUTS) FORCE
+$(TOP_BUILD)/pdn.sha: $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pin_clearance.tcl $(LIBRARY_INPUTS) FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/place.sha: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/crossing.tcl $(LIBRARY_INPUTS) FORCE
 	$(hash_inputs)
@@ -64,3 +72,48 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.sha $(TOP_BUILD)/place.odb
 
 $(TOP_BUILD)/groute_congestion.png: $(TOP_BUILD)/picture.sha $(TOP_BUILD)/place.odb
 	$(call top_picture,$(TOP_FLOW)/picture.tcl,$(TOP_BUILD)/picture.log)
+
+# Stages behind the tree time and repair at the slow and fast corners.
+CORNER_INPUTS := $(TOP_FLOW)/corners.tcl $(PORT_LIB) $(PORT_FAST_LIB) $(TOP_SDC) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS)
+
+$(TOP_BUILD)/cts.sha: $(TOP_FLOW)/cts.tcl $(CORNER_INPUTS) $(TOP_BUILD)/place.odb FORCE
+	$(hash_inputs)
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sha
+	$(call top_layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/cts.log)
+	@grep -E "^clock |^corner " $(TOP_BUILD)/cts.log
+
+# The route stops after the global route when that misses setup by far or
+# overflows, and leaves route_global.odb to read. TOP_ROUTE_SETUP_FLOOR (ps)
+# lowers the setup bound for a layout whose worst paths have been read.
+$(TOP_BUILD)/route.sha: $(TOP_FLOW)/route.tcl $(CORNER_INPUTS) $(TOP_ROUTED_REPAIR) $(TOP_BUILD)/cts.odb FORCE
+	$(hash_inputs)
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
+	$(call top_layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log)
+	@grep -E "^global route:|^corner " $(TOP_BUILD)/route.log
+
+$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
+	$(hash_inputs)
+$(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
+	$(call top_layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final.log)
+	@grep -E "^corner " $(TOP_BUILD)/final.log
+
+# GDS: the final DEF with the cells' and the partition's layouts merged in
+# by KLayout. The technology file lists the LEFs relative to the DEF's
+# folder, so it is made there. The partition's own GDS carries its
+# register files as empty cells.
+TOP_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PORT_GDS)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PORT_LEF)
+$(TOP_FINAL)/gds.sha: $(TOP_FINAL)/scoter_rtr.odb $(TOP_GDS_CELLS) FORCE
+	$(hash_inputs)
+$(TOP_FINAL)/scoter_rtr.gds: $(TOP_FINAL)/gds.sha
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(TOP_FINAL)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_FINAL)
+	taskset -c $(TOP_CPUS) env GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=scoter_rtr \
+		-rd in_def=$(TOP_FINAL)/scoter_rtr.def -rd in_files="$(TOP_GDS_CELLS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1
+
+# picture of the routed top for the run records
+$(TOP_FINAL)/scoter_rtr.png: $(TOP_FINAL)/scoter_rtr.odb $(TOP_FLOW)/final_picture.tcl
+	$(call top_picture,$(TOP_FLOW)/final_picture.tcl,$(TOP_BUILD)/final_picture.log)

@@ -1,0 +1,33 @@
+# Slow and fast corners, for the stages behind the clock tree
+
+set platform $::env(PLATFORM_DIR)
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+    }
+  }
+}
+foreach lib $::env(PORT_LIB) {
+  read_liberty -corner SS $lib
+}
+foreach lib $::env(PORT_FAST_LIB) {
+  read_liberty -corner FF $lib
+}
+
+# worst setup and hold slack at each corner
+proc report_corners {} {
+  foreach corner {SS FF} {
+    puts [format "corner %s: setup %.1f ps, hold %.1f ps" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+}
+
+# Case analysis leaves the scan enable without a slew, so no repair would
+# see its tree. Its ports are freed for the slew repair alone.
+proc repair_held_nets {ports} {
+  unset_case_analysis [get_ports $ports]
+  repair_design
+  set_case_analysis 0 [get_ports $ports]
+}
