@@ -26,3 +26,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 003b,scoter_port,routed,-1.1,-1,11.9,,0,7970,003-port-first-signoff.rst
 003c,scoter_port,global route,-21.3,-41,15.1,208,,7868,003-port-first-signoff.rst
 003c,scoter_port,routed,6.0,0,13.4,,0,7868,003-port-first-signoff.rst
+005a,scoter_rtr,clock tree,-27.8,,10.4,,,92889,005-top-first-route.rst
+005a,scoter_rtr,global route,-233.6,-136874,10.3,,,95600,005-top-first-route.rst
+005b,scoter_rtr,global route,-253.7,-132321,3.8,141239,,95494,005-top-first-route.rst
+005c,scoter_rtr,clock tree,-32.1,,5.7,,,95849,005-top-first-route.rst
+005c,scoter_rtr,global route,-181.2,-63449,-0.7,69148,,96645,005-top-first-route.rst
+005d,scoter_rtr,clock tree,-29.1,-169,10.1,,,96392,005-top-first-route.rst
+005d,scoter_rtr,global route,-119.0,-22586,0.0,25466,,96731,005-top-first-route.rst
+005e,scoter_rtr,clock tree,-24.8,-168,10.2,,,96517,005-top-first-route.rst
+005e,scoter_rtr,global route,-158.9,-34802,11.2,23349,,96814,005-top-first-route.rst
+005e,scoter_rtr,routed,-216.6,,8.2,,10374,96814,005-top-first-route.rst
+005f,scoter_rtr,global route,-433.2,,3.2,93406,,,005-top-first-route.rst
+007a,scoter_port,routed,24.7,0,12.1,,0,8295,007-port-electrical.rst

@@ -14,6 +14,24 @@ estimate_parasitics -placement
 # one known pin load and drive. Ports held by case analysis and rclk are
 # left out. They start as RVT, so that repair alone spends SLVT on them.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# A port that placement repair has already given a single buffer gets no
+# second one, and setup repair later removes that buffer as one of its own
+# (six cfg_weight bits lost theirs). Only these port nets are kept
+# dont_touch, because keeping every port net so cost 10 to 20 ps of setup.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  if {[string match input* [$buffer getName]] || [string match output* [$buffer getName]]} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets kept: $port_nets"
 detailed_placement
 
 # The banks' clock pins leave the net while the tree is built, so that the
