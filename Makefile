@@ -34,3 +34,19 @@ ci-early: port-place synth-rtr
 	signoff run signoff/scoter_rtr.toml --early $(RTR_NETLIST) --out $(CI)/early-rtr -j $(SIGNOFF_CORES)
 
 .PHONY: ci ci-model ci-function ci-port ci-equiv ci-early
+
+# Hand-off views: GDS, abstract, Liberty per corner, netlist, SPEF and SDC
+handoff: port-gds port-views gds
+	@ls $(PORT_BUILD)/final/scoter_port.gds $(PORT_VIEWS)/scoter_port.lef $(PORT_VIEWS)/scoter_port_*.lib \
+		$(PORT_BUILD)/final/scoter_port.v $(PORT_BUILD)/final/scoter_port.spef $(PORT_BUILD)/final/scoter_port.sdc \
+		$(TOP_FINAL)/scoter_rtr.gds
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. A failure here is the next work.
+signoff: port-gds port-views
+	signoff run signoff/scoter_port.toml -j $(SIGNOFF_CORES)
+	$(MAKE) gds
+	signoff run signoff/scoter_rtr.toml -j $(SIGNOFF_CORES)
+	$(MAKE) checks
+
+.PHONY: handoff signoff
