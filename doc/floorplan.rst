@@ -65,6 +65,10 @@ placed and stops the floorplan if one is off track.
 Outline
 =======
 
+The figures in this section are from run 004g. Since run 005 the partition
+is 191.592 um wide (its routed outline after the request ports grew), which
+gives a die of 438.210 x 471.960 um with the same margins.
+
 With a partition of width W and height H, the die is
 
 * width = 20 + W + 15 + W + 20 = 2W + 55
