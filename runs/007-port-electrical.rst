@@ -121,3 +121,24 @@ Not checked
 Only ``electrical``, ``slack`` and ``routing`` read the new layout, and
 routing passed 6 of 6 items. DRC, LVS, equivalence and crossings have not
 read it, and the views for the top were not written again.
+
+The full run
+============
+
+The full sign-off run on the layout before this change (``scoter_port.full3``,
+at commit e8fd2cb) took 82 minutes with eight cores and ended::
+
+    SIGNOFF FAIL scoter_port (not signed off): 25 passed; failed: clocks,
+      electrical; open: record
+    fail port_skew/func/SS/rclk: 0.058379 ns (at most 0.05555),
+      u_output.g_column[3].data[20]$_DFF_P_/CLK at 0.33, mean 0.2716;
+      6 of 1726 port registers over
+
+Everything else passed, among them bench, coverage and mutants on the
+partition's instances, gate-level runs from every start, the RTL and
+equivalence proofs, slack at every corner, routing, DRC, LVS, power and
+static drop (1.06% on VDD and 0.98% on VSS, against 1.5%, resting on the
+register file's stated 1.5 mW). The port skew of six output registers is a
+new miss, listed in ``signoff/pending``; the layout of run 007a has not had
+a full run.
+
