@@ -6,6 +6,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
+from layout import lef_sizes  # noqa: E402
+
 # Targets of the specification and the floorplan plan
 START_UTILIZATION = 0.46
 PLACED_UTILIZATION = (0.44, 0.62)
@@ -27,20 +30,6 @@ LEF_FILES = [
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/fakeregfile_64x64.lef",
 ]
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        master = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    master = words[1]
-                elif master and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def statements(text, section):
@@ -320,7 +309,7 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
-    sizes = read_lef_sizes([os.path.join(arguments.platform, path) for path in LEF_FILES])
+    sizes = lef_sizes([os.path.join(arguments.platform, path) for path in LEF_FILES])
     design = read_def(arguments.def_file)
     faults, figures = check(design, sizes, read_settings(arguments.settings))
     print("utilization %.3f, chains %s, scan_en tree %d nets (widest %d loads)" % (
