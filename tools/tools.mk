@@ -18,8 +18,9 @@ run_synthesis = SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_NETLIST=$(4
 	grep -h "FLOW-040" $(dir $(4))synth.log
 
 # $(call run_layout,SCRIPT,LOG)
-LAYOUT_SETTINGS := $(TOOLS_DIR)/layout.tcl $(TOOLS_DIR)/routed_repair.tcl
+LAYOUT_SETTINGS := $(TOOLS_DIR)/layout.tcl $(TOOLS_DIR)/routed_repair.tcl $(TOOLS_DIR)/tree_kept.tcl
 run_layout = FLOW_TOOL_SETTINGS=$(TOOLS_DIR)/layout.tcl FLOW_ROUTED_REPAIR=$(TOOLS_DIR)/routed_repair.tcl \
+	FLOW_TREE_KEPT=$(TOOLS_DIR)/tree_kept.tcl \
 	$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call run_simulation,FILE LIST,TOP,SEED,LOG)

@@ -1,8 +1,11 @@
 # laypnr repair on extracted wires at the top, after the detailed route
 
-# As for the partition, with the top's routing layers up to M7. Its
-# repair of nets that neighbours throw stays off (layout.tcl), because
-# at a top such repair took thousands of buffers and overflowed.
-repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin 10 \
+# As for the partition, with the top's routing layers up to M7: slew to
+# 125 ps, 15 ps inside sign-off's limit, and the further rounds that turn
+# to limits alone. Its repair of nets that neighbours throw stays off
+# (layout.tcl), because at a top such repair took thousands of buffers and
+# overflowed.
+set_max_transition 125 [current_design]
+repair_routed_timing -rounds 3 -more_rounds -setup_margin 5 -hold_margin 10 \
   -design_args {-case_ports} -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
