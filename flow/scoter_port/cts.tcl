@@ -121,13 +121,22 @@ dict for {name iterms} $banks {
     if {[$iterm isOutputSignal]} { $iterm connect $bank_net }
   }
   foreach iterm $iterms { $iterm connect $bank_net }
-  $buffer setLocation $x $y
+  # The buffer stands beside the leaf, so that the leaf's input net gains
+  # only its pin and the buffer drives the wire to the bank. Placed at the
+  # bank, its wire of up to 39 um on the leaf's input net made that leaf's
+  # 17 registers 31 ps late behind a BUFx2, some of them on port paths.
+  set leaf_location [$nearest getLocation]
+  $buffer setLocation [lindex $leaf_location 0] [lindex $leaf_location 1]
   $buffer setPlacementStatus PLACED
   puts [format "bank %s: buffer %s beside %s, %.1f um away" $name [$master getName] [$nearest getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 detailed_placement
+
+# The tree with the banks on it is taken as the tree, so that the repair
+# on extracted wires may still even it out (a step of the layout tool).
+if {[info exists ::env(FLOW_TREE_KEPT)]} { source $::env(FLOW_TREE_KEPT) }
 
 # constraints behind the tree
 # The port budgets are measured from the registers' mean clock arrival once

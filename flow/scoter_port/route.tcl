@@ -68,5 +68,12 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 check_antennas
 
 # repair on extracted wires, where the layout tool has a step for it
-if {[info exists ::env(FLOW_ROUTED_REPAIR)]} { source $::env(FLOW_ROUTED_REPAIR) }
+# Case analysis on scan_en and test_mode is lifted for it, because a held
+# net carries no slew in the timer: a detoured scan_en branch reached
+# 148 ps at sign-off while the repair saw nothing (run 008).
+if {[info exists ::env(FLOW_ROUTED_REPAIR)]} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  source $::env(FLOW_ROUTED_REPAIR)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 save_stage 5_2_route
