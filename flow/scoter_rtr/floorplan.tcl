@@ -31,7 +31,11 @@ set port_h [expr {double([$master getHeight]) / $dbu}]
 set ring 20.0
 set ring_wide 40.0
 set channel 15.0
-set knee_h 45.0
+# The knee band holds the allocator and the AHB slave in its lower 45 um and
+# keeps its upper 20 um free of cells: every lane net turns there to LLC's
+# mirrored pins, 1,656 of them across the column's middle (run 009).
+set knee_h 65.0
+set knee_cells_h 45.0
 set site_w 0.054
 set row_h 0.270
 set pin_grid 0.048
@@ -75,11 +79,17 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
 }
+# The wiring obstruction stands 0.2 um inside the notch, so that the ends of
+# the LLC and Core pins on the notch's edges keep their end-of-line spacing
+# to it. Flush with the edge, each of those 1,170 pins broke that rule
+# against the obstruction, about 2,300 of the router's last violations
+# (run 009).
+set notch_gap 0.2
 create_blockage -region "$notch_x $inner_y $die_w $die_h"
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($inner_y * $dbu)}] \
-      [expr {round($die_w * $dbu)}] [expr {round($die_h * $dbu)}]
+    odb::dbObstruction_create $block $layer [expr {round(($notch_x + $notch_gap) * $dbu)}] \
+      [expr {round(($inner_y + $notch_gap) * $dbu)}] [expr {round($die_w * $dbu)}] [expr {round($die_h * $dbu)}]
   }
 }
 
@@ -96,6 +106,9 @@ foreach {name x y orient} [list \
 }
 source [file dirname [info script]]/check_tracks.tcl
 check_partition_tracks
+
+# scan flops, before the knee band's regions take their members by name
+source [file dirname [info script]]/scan.tcl
 
 # Channels as placed
 proc port_box {name} {
@@ -125,7 +138,7 @@ foreach {name x0 x1 pattern} [list \
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($knee_y * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round(($knee_y + $knee_h) * $dbu)}]
+    [expr {round($x1 * $dbu)}] [expr {round(($knee_y + $knee_cells_h) * $dbu)}]
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -136,6 +149,12 @@ foreach {name x0 x1 pattern} [list \
   }
   puts "region $name: $members instances"
 }
+
+# Above the allocator the band is kept clear of cells by a soft blockage,
+# so that the lane nets that turn to LLC's mirrored pins find free tracks
+# on M2 to M6, while repeaters may still be legalized there.
+create_blockage -region [list $knee_x0 [expr {$knee_y + $knee_cells_h}] $knee_x1 [expr {$knee_y + $knee_h}]] -soft
+puts [format "clear band over the allocator: %.1f um" [expr {$knee_h - $knee_cells_h}]]
 
 # Pins on the inner edges, in the order of the partition pins they meet
 proc ports_matching {pattern} {

@@ -30,12 +30,18 @@ set_wire_rc -signal -layers {M4 M7}
 
 global_placement -routability_driven -density 0.60
 
+# scan chains of the top's own flops, then the placement again with them
+source [file dirname [info script]]/chains.tcl
+global_placement -routability_driven -incremental -density 0.60
+
 source [file dirname [info script]]/crossing.tcl
 report_crossing "before repeaters"
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# scan_en and test_mode are buffered with the data nets, although case
+# analysis holds them in the functional mode.
+repair_design -case_ports
 detailed_placement
 
 # Timing repair works on legal places. Legalizing after it once pulled a
