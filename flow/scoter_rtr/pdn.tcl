@@ -12,7 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7 -snap_to_grid
+# The M7 straps, and the stacked vias from the rails below them, keep
+# clear of the die's right edge and of the notch's edge, where the link pins
+# of E and LLC stand on M4 and M6. At an offset of 2.7 um a VSS strap lay
+# on each of those edges, and its vias took 1,200 of the router's
+# violations (run 009).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 4.5 -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 1.0
 
@@ -30,9 +35,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 global_connect
 
-# edge pins off the M7 straps
+# edge pins off the M7 straps, and the M5 pins off their stacked vias
 source [file dirname [info script]]/pin_clearance.tcl
 clear_pins_of_straps M7 0.1
+clear_pins_of_straps M5 0.2 M7
 
 # Bump sites on a 35 um checkerboard, so that the bumps of one rail are about
 # 50 um apart. Each bump feeds the M9 straps of its net under its 16 um pad,

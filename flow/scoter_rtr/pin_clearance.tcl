@@ -7,11 +7,17 @@
 # every strap, on a track that no other pin of the layer takes. The edges
 # are full at two tracks a pin, so a moved pin may stand one track from
 # its neighbour.
-proc clear_pins_of_straps {layer_name gap} {
+#
+# With a strap layer named, pins of the first layer keep clear of that
+# layer's straps, whose stacked vias down to the rails cross it: M5 pins on
+# the top and bottom edges met those vias under the M7 straps.
+proc clear_pins_of_straps {layer_name gap {strap_layer_name ""}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set layer [$tech findLayer $layer_name]
+  if {$strap_layer_name eq ""} { set strap_layer_name $layer_name }
+  set strap_layer [$tech findLayer $strap_layer_name]
   set grid [$block findTrackGrid $layer]
   set tracks [$grid getGridX]
   set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
@@ -23,7 +29,7 @@ proc clear_pins_of_straps {layer_name gap} {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $layer} continue
+        if {[$box isVia] || [$box getTechLayer] ne $strap_layer} continue
         lappend straps [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}] \
           [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
       }
@@ -75,7 +81,7 @@ proc clear_pins_of_straps {layer_name gap} {
       error "no free $layer_name track for pin [$bterm getName]"
     }
   }
-  puts "pins moved clear of $layer_name straps: $moved of [llength $pins]"
+  puts "$layer_name pins moved clear of $strap_layer_name straps: $moved of [llength $pins]"
 }
 
 proc strap_blocked {straps x0 x1 y0 y1} {
