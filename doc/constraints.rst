@@ -172,3 +172,13 @@ The layout flow repairs data transition to 100 ps at both levels, although
 the constraints allow 140 ps. The later stepping tightens the limit to
 100 ps, and the repeaters that would then be needed on the lane nets would
 exceed the instance count that its ECO may change.
+
+That setting holds through placement, the clock tree and the global route.
+The repair on extracted wires after the detailed route aims at 125 ps
+instead: at 100 ps each of its rounds buffered about 100 nets of the
+partition, lost 20 to 80 ps of setup and was undone, which left 42 pins
+over the sign-off limit (run 007a). The pins that end between 100 and
+125 ps are the B0 ECO's, and the ECO estimate counts them. During that
+repair the case analysis on ``scan_en`` and ``test_mode`` is lifted, since
+the timer gives a held net no slew and a detoured ``scan_en`` branch
+otherwise reached 148 ps unseen.

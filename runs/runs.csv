@@ -39,3 +39,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 005f,scoter_rtr,global route,-433.2,,3.2,93406,,,005-top-first-route.rst
 007a,scoter_port,routed,24.7,0,12.1,,0,8295,007-port-electrical.rst
 007,scoter_port,routed (full sign-off: clocks and electrical fail),10.5,0,12.0,,0,8248,007-port-electrical.rst
+008,scoter_port,routed (full sign-off: PASS),8.6,0,11.9,,0,7310,008-port-signoff.rst
