@@ -5,7 +5,9 @@ Design review results
 The plan was reviewed before design work by reviewers who had no part in it,
 with only the requirements and the plan in hand. They worked concrete cases
 through it and reported only faults they could show. A second reading of the
-plan added cases R2-1 to R2-3. Each row gives the failing case, its severity,
+plan added cases R2-1 to R2-3. The layout runs found case L-1, which changed
+the plan's floorplan, and a review of that change, made with only the
+requirements, the plan and the floorplan document in hand, found L-2 to L-5. Each row gives the failing case, its severity,
 the fix, and the test or run that covers it. Test names are the testbench's
 plusargs (see the verification plan).
 
@@ -130,3 +132,50 @@ plusargs (see the verification plan).
      - high
      - That option is not used; lanes are split at KC.
      - the cycle-level model (throughput of both options)
+   * - L-1
+     - LLC is mirrored, so every one of the 1,656 lane nets turns to its pin
+       at LLC's bottom edge, and all of them cross the middle of the left
+       column between W and LLC, where the 45 um knee band is full of the
+       allocator's cells. The first detailed route of the top ended with
+       10,374 violations, 7,000 of them there.
+     - high
+     - The knee band is 65 um tall and keeps its upper 20 um free of cells,
+       which makes the die 20 um taller. Putting LLC at the top of the
+       column instead (R180, with N unmirrored below it) relieved the knee
+       as much but cost about 130 ps on the lanes to E.
+     - runs 005e and 009 (global route overflow 32,687 and 8,582 tracks on
+       the same netlist)
+   * - L-2
+     - The band's upper 20 um without cells and the 15 um channel above it
+       make a 35 um strip without cells between the allocator and LLC,
+       over the 15 um that the requirements allow a plain channel.
+     - high
+     - Open. A band at a quarter of the density overflowed as the 45 um band
+       did (33,123 tracks, 203% at (85.5, 303.2) um), and LLC at the top of
+       the column costs about 130 ps on the lanes to E. The strip stays
+       until the allocator's area or the lane pins change.
+     - run 009 (trials s65, v1, ta)
+   * - L-3
+     - The band's origin was rounded up to the row grid, which made the
+       channel below it 15.168 um.
+     - low
+     - Open. Rounded down, the channel is 14.898 um; that layout (run 009d)
+       routed clean, but its repair on extracted wires left 2,042 pins at
+       their limits against 7, so run 010 stands.
+     - runs 009d and 010 (floorplan logs)
+   * - L-4
+     - An obstruction 0.2 um inside the notch on every layer opens a strip
+       of about 90 um2 of the notch to the router, where wires would lie in
+       the tag array's area.
+     - medium
+     - Open. The obstruction on the edge, and 0.2 um back only in front of
+       the pins on their layers, was tried with L-3 in run 009d.
+     - run 009
+   * - L-5
+     - The clear strip gives about 1,585 tracks across the column's middle
+       after the router's reserve, against 1,656 turning lane nets, so some
+       still run over the allocator.
+     - low
+     - None. The rest of the overflow stays within the router's reserve,
+       and the detailed route closes.
+     - run 009

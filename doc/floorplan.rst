@@ -35,8 +35,10 @@ Margins
      - 15
      - the requirements allow at most 15 um
    * - knee band height
-     - 45
-     - allocator and AHB slave, as wide as a partition
+     - 65
+     - allocator and AHB slave in the lower 45 um, as wide as a partition;
+       the upper 20 um free of cells for the lane nets that turn to LLC's
+       mirrored pins (see "Knee band" below)
 
 Partition outline
 =================
@@ -65,14 +67,17 @@ placed and stops the floorplan if one is off track.
 Outline
 =======
 
-The figures in this section are from run 004g. Since run 005 the partition
-is 191.592 um wide (its routed outline after the request ports grew), which
-gives a die of 438.210 x 471.960 um with the same margins.
+The table below compares the plan with run 004g. Since run 005 the
+partition is 191.592 um wide (its routed outline after the request ports
+grew), and since run 009 the knee band is 65 um tall, which gives a die of
+438.210 x 491.940 um (215,573 um2 of bounding box) with a notch of
+206.550 x 243.540 um from (231.660, 248.400), 23.3% of the box, and
+165,270 um2 of L.
 
 With a partition of width W and height H, the die is
 
 * width = 20 + W + 15 + W + 20 = 2W + 55
-* height = 40 + H (S) + 15 + H (W) + 15 + 45 (knee band) + 15 + H (LLC) + 15 + H (N) + 20 = 4H + 165
+* height = 40 + H (S) + 15 + H (W) + 15 + 65 (knee band) + 15 + H (LLC) + 15 + H (N) + 20 = 4H + 185
 
 The partition origins are rounded to the 48 nm grid, up for a ring and down
 for a channel, so no channel is wider than 15 um and the rings are a few
@@ -101,8 +106,12 @@ um in x, one row of 0.270 um in y). The inner edge of the vertical arm lies
      - 200.070 x 223.560 um, 22.3% of the box
 
 The notch has no rows, a placement blockage and a routing obstruction on M1
-to M9. The row just below the notch is removed too, because its upper rail
-would lie on the notch edge and be cut off from the grid.
+to M9. The obstruction stands 0.2 um inside the notch's edges, so that
+the ends of the LLC and Core pins on those edges keep their end-of-line
+spacing to it (run 009). That leaves a strip of the notch open to the
+router on every layer, an open point of the review table (L-4). The row
+just below the notch is removed too, because its upper rail would lie on the
+notch edge and be cut off from the grid.
 
 Partitions
 ==========
@@ -129,30 +138,34 @@ a position that is already on the tracks.
      - left ring
      - channel to S
    * - ``u_port_llc``
-     - (20.016, 283.536)
+     - (20.016, 303.552)
      - MY
      - inner edge of the vertical arm
      - channel to the knee band
    * - ``u_port_n``
-     - (20.016, 375.216)
+     - (20.016, 395.232)
      - MX
      - left ring, then round the corner to the top edge
      - top ring
    * - ``u_port_e``
-     - (220.128, 40.032)
+     - (226.608, 40.032)
      - MY
      - right ring
      - bottom ring
    * - ``u_port_core``
-     - (220.128, 131.712)
+     - (226.608, 131.712)
      - R180
      - right ring, then round the corner to the inner edge
      - ring above Core
 
-The knee band spans (20.016, 223.560) to (205.128, 268.560). ``u_ahb``, the
-reset synchronizer and its register are held in its left 30 um and
-``u_alloc`` in the rest, both as inclusive regions, so repeaters may still
-use the band. This works because synthesis keeps both modules whole and names
+The knee band spans (20.016, 223.560) to (211.608, 288.560). Its origin is
+rounded up to a row, which makes the channel below it 15.168 um, over the
+15 um limit (an open point of the review table, L-3). ``u_ahb``, the
+reset synchronizer and its register are held in the left 30 um of its lower
+45 um and ``u_alloc`` in the rest of that height, both as inclusive regions,
+so repeaters may still use the band. A soft placement blockage keeps the
+upper 20 um free of cells, which the placer honours and the legalizer may
+still use for repeaters. This works because synthesis keeps both modules whole and names
 every cell after its instance path (``u_alloc.*``). Tap cells are placed every
 25 um in the rows outside the partitions, with a 2 um halo round each
 partition.
@@ -321,10 +334,52 @@ W and between E and Core, and the ring above Core give 95 um of height, about
 lanes of the left column reach E in the bottom ring and Core in the ring
 above it, and the lanes of E and Core leave through the same rings.
 
-Across, in the knee region (W's top to LLC's bottom, 75 um): about 3,400
-tracks after the reserve. The LLC jogs cross the middle of the column there,
-all 1,656 of them, on top of the allocator's own wiring. This is the most
-crowded part of the top.
+Across, in the knee region (W's top to LLC's bottom, 95 um since run 009):
+about 4,300 tracks after the reserve. The LLC jogs cross the middle of the
+column there, all 1,656 of them, on top of the allocator's own wiring. This
+is the most crowded part of the top. The allocator's cells take M2 and much
+of M4 in the lower 45 um of the band, so the jogs run mostly in the upper
+20 um and the channel above it, 35 um without cells and about 1,585 tracks
+after the reserve, and the rest of them over the allocator.
+
+Knee band
+=========
+
+The first detailed route of the top (run 005e) ended with 10,374
+violations, 7,000 of them at the middle of the column just below LLC,
+where the jogs met the allocator's cells in a 45 um band. Run 009 tried a
+taller band and LLC at the top of the column, judged at the first global
+route on the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - overflow (tracks)
+     - worst spot
+     - setup at SS (ps)
+   * - knee band 45 um
+     - 32,687
+     - 184% at (115.1, 283.9)
+     - -163.7
+   * - knee band 65 um, upper 20 um clear
+     - 8,582
+     - 158% at (136.8, 132.2)
+     - -152.3
+   * - knee band 65 um, upper 20 um at a quarter of the density
+     - 33,123
+     - 203% at (85.5, 303.2)
+     - -461.7
+   * - LLC at the top (R180), N below it, 40 um top ring
+     - 10,031
+     - 178% at (102.6, 283.9)
+     - -286.2
+
+The clear band is kept. It leaves 35 um without cells between the
+allocator and LLC, which is more than the 15 um the specification allows a
+plain channel. The sparse band did not relieve the knee, and LLC at the top
+made its lanes to E about 130 ps slower, so this stands as an open point in
+the review table (L-2).
 
 Global route
 ============
@@ -401,6 +456,16 @@ supply to bump sites on M9.
      - 8.0
      - bumps
 
+The M7 straps start 4.5 um from the left die edge, snapped to the M7
+tracks, which puts VSS at 4.224 + 10.88k um and VDD 5.44 um to the right.
+That keeps every strap and its stacked vias clear of the die's right edge
+and of the notch's edge, where the link pins of E and LLC stand on M4 and
+M6. At the first offset of 2.7 um a VSS strap lay on each of those edges,
+and the vias down to the rails took 1,200 of the router's violations
+(run 009). M7 pins within 0.1 um of an M7 strap, and M5 pins within 0.2 um,
+move along their edge to the nearest free track, since the stacked vias
+under an M7 strap cross M5.
+
 Via cut pitches are 0.078 um from M6 and M2 to M7, 0.080 um from M7 to M8 and
 0.114 um from M8 to M9. The kit's default arrays put cuts closer than the
 design rules allow above M6.
@@ -410,7 +475,7 @@ one rail are about 50 um apart. Each bump's 16 um pad lies over two M9
 straps of its net. Those strap pieces are the block's supply pins, and three
 points on each are the sources of the static drop analysis
 (``build/scoter_rtr/power_sources.toml``, for the sign-off configuration's
-``[power]`` table). The outline has 120 bump sites.
+``[power]`` table). The outline has 126 bump sites.
 
 The static drop limit of 3% is shared as 1.5% in the partition and 1.5% at
 the top. The drop at the top has not been analysed yet.

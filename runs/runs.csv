@@ -40,3 +40,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 007a,scoter_port,routed,24.7,0,12.1,,0,8295,007-port-electrical.rst
 007,scoter_port,routed (full sign-off: clocks and electrical fail),10.5,0,12.0,,0,8248,007-port-electrical.rst
 008,scoter_port,routed (full sign-off: PASS),8.6,0,11.9,,0,7310,008-port-signoff.rst
+009s45,scoter_rtr,global route (first),-163.7,,,32687,,,009-top-knee-band.rst
+009s65,scoter_rtr,global route (first),-152.3,,,8582,,,009-top-knee-band.rst
+009s75,scoter_rtr,global route (first),-192.6,,,8037,,,009-top-knee-band.rst
+009v1,scoter_rtr,global route (first),-461.7,,,33123,,,009-top-knee-band.rst
+009ta,scoter_rtr,global route (first),-286.2,,,10031,,,009-top-knee-band.rst
+009tb,scoter_rtr,global route (first),-290.5,,,7677,,,009-top-knee-band.rst
+009a,scoter_rtr,global route,-187.1,,,7219,,,009-top-knee-band.rst
+009a,scoter_rtr,routed (stopped),,,,,4035,,009-top-knee-band.rst
+009b,scoter_rtr,global route,-267.7,,,7596,,,009-top-knee-band.rst
+009b,scoter_rtr,routed (stopped),,,,,2336,,009-top-knee-band.rst
+009d,scoter_rtr,global route,-101.7,,,6973,,,009-top-knee-band.rst
+009d,scoter_rtr,routed (stopped in the routed repair),-47.2,,5.7,,0,,009-top-knee-band.rst
+010,scoter_rtr,global route,-234.6,,,7393,,,010-top-route.rst
+010,scoter_rtr,routed (sign-off: setup and slew fail),-37.4,,45.5,,0,97553,010-top-route.rst

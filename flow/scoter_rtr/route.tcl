@@ -65,14 +65,14 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >
 write_db $out/route_global.odb
 write_def $out/route_global.def
 
-# The repair on extracted wires closes a miss of a few percent of the
-# period. A global route that misses setup by more stops here, because its
-# paths need placement or pins to change. So does one whose overflow is
-# well past the 20,487 tracks of the first route that stayed within the
-# router's reserve.
+# A global route whose overflow is well past the 20,487 tracks of the
+# first route that stayed within the router's reserve stops here, and so
+# does one that misses setup by far. The estimate on global routes reads
+# about 200 ps worse than the routed and repaired top (run 010: -234.6 ps
+# against -28.3 ps), so the setup bound is -300 ps.
 set overflow [listed_overflow $out/route_congestion.rpt]
 set worst [sta::worst_slack -max]
-set floor -50
+set floor -300
 if {[info exists ::env(TOP_ROUTE_SETUP_FLOOR)]} { set floor $::env(TOP_ROUTE_SETUP_FLOOR) }
 puts [format "global route: overflow %d, setup %.1f ps" $overflow $worst]
 if {$overflow > 30000 || $worst < $floor} {
