@@ -91,11 +91,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	$(call top_layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log)
 	@grep -E "^global route:|^corner " $(TOP_BUILD)/route.log
 
-$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
+# The final database, then SLVT cells with slack to spare back to LVT
+$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
 	$(call top_layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final.log)
 	@grep -E "^corner " $(TOP_BUILD)/final.log
+	$(call top_layout,$(TOP_FLOW)/vt_recovery.tcl,$(TOP_BUILD)/vt_recovery.log)
+	@grep -E "^corner |^SLVT " $(TOP_BUILD)/vt_recovery.log
 
 # GDS: the final DEF with the cells' and the partition's layouts merged in
 # by KLayout. The technology file lists the LEFs relative to the DEF's
