@@ -50,27 +50,41 @@ Sign-off
 Sign-off read the layout with the checks below (``signoff run
 signoff/scoter_rtr.toml --only size,equiv,rtl,structure,crossings,
 placement,macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,
-electrical,sdc,constrained,exceptions,goals``, six cores).
+electrical,sdc,constrained,exceptions,goals``, six cores). After 100
+minutes it had judged seven checks and written the timing reports of the
+functional mode at SS, TT and FF, and it was stopped there, since the
+shift mode and the constraint audits would have taken hours more::
+
+    PASS  size         2 of 2 items passed, 147 s
+    FAIL  structure    5 of 6 items passed, 152 s
+            fail unread_input: 8 unread inputs not listed under [[allow]]
+    PASS  equiv        6 of 6 items passed, 181 s
+    PASS  rtl          6 of 6 items passed, 245 s
+    PASS  crossings    7 of 7 items passed, 801 s
+    PASS  placement    4 of 4 items passed, 2395 s
+    PASS  grid         7 of 7 items passed, 4487 s
+
+The eight inputs are the AHB burst and protection bits and HTRANS[0],
+which the slave ignores; they are listed as allowed since commit 6bb0b1b.
+The figures below come from sign-off's timing reports of the functional
+mode. Its slack, electrical and clock checks did not reach a verdict.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (functional mode)
      - result
-   * - setup at SS, func
+   * - setup at SS
      - -37.4 ps, a lane from E to N; then N to E (-31.6 ps), Core to W
        (-30.1 ps) and the weights from the AHB slave to E (-29.2 ps)
-   * - setup at TT, func
+   * - setup at TT
      - +116.9 ps
-   * - hold at SS, func
-     - +45.5 ps
+   * - hold at SS, FF
+     - +45.5 ps, +13.3 ps
    * - pins over 140 ps at SS
      - 37, worst 217 ps (``load_slew122065/A``)
-   * - structure
-     - fail: 8 AHB inputs that the slave ignores were not listed (listed
-       since, at commit 6bb0b1b)
-   * - equiv, rtl, crossings, placement
-     - pass
+   * - pins over 140 ps at FF
+     - 1 (``load_slew25985/A``, 141 ps)
 
 The allocator's loop, which missed by 229 ps at the global route, is not
 among the failing paths once the wires are extracted.
@@ -123,7 +137,9 @@ Not checked
 ===========
 
 DRC, the function checks (bench, coverage, mutants and the gate-level runs
-on the top's final netlist) and ``levels`` were left out of this run. The
+on the top's final netlist) and ``levels`` were left out of this run, and
+the run was stopped before routing, electrical, clocks, slack, static drop,
+power, LVS and the constraint checks gave their verdicts. The
 bench, coverage and mutants of the top's RTL pass in CI. A trial of two
 fixes of the review table (L-3 and L-4, run 009d) routed clean but left
 2,042 pins at their limits after the repair on extracted wires, so this

@@ -54,3 +54,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 009d,scoter_rtr,routed (stopped in the routed repair),-47.2,,5.7,,0,,009-top-knee-band.rst
 010,scoter_rtr,global route,-234.6,,,7393,,,010-top-route.rst
 010,scoter_rtr,routed (sign-off: setup and slew fail),-37.4,,45.5,,0,97553,010-top-route.rst
+012,scoter_rtr,final (SLVT recovery: 30.0% to 24.0%),-28.3,,10.8,,0,,012-top-vt-recovery.rst
