@@ -21,10 +21,10 @@ a failure with its reason, never as a pass.
 Checks
 ======
 
-The results below come from one ``make checks`` run on the partition's
-final layout (58,087 cells, rebuilt after run 003c, not yet read by
-sign-off) and on the top at ``route_global``, with the top's own chains not
-yet stitched and no routed top.
+The results below come from ``make checks`` on the partition's final
+layout of run 008 (signed off) and on the routed top of run 010, with the
+SLVT share and the B0 estimate of the top read again after its SLVT
+recovery (run 012).
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +47,8 @@ yet stitched and no routed top.
        netlist
      - as above, for all 53 chains
      - as above
-     - fail, because the top's own chains 48 to 52 are tied low and not
-       stitched yet; the 48 partition chains shift through the top
+     - pass, 53 chains: 48 of 708 and 709 flops in the partitions, four of
+       777 rclk flops and one of 147 hclk flops of the top's own
    * - unknown controls, top RTL
      - ``design.json``'s files, the bank model, the cell models
      - no ``*_out_valid``, ``*_in_credit``, ``ahb_hreadyout`` or
@@ -73,41 +73,44 @@ yet stitched and no routed top.
      - ``build/scoter_rtr/floorplan.def``, the partition's abstract
      - 15.000 um
      - a wider plain channel; ``channels_bad.def`` (E moved 2 um right)
-     - pass, five channels of 15.000 um; bad case 17.000 um
+     - pass, five channels of 15.000 um, and the knee band between W and
+       LLC as a band; bad case 17.000 um
    * - notch
      - the same DEF
      - 20% to 30% of the bounding box
      - a notch outside the band; ``notch_bad.def`` (a 100 x 100 um corner)
-     - pass, 22.3%; bad case 5.0%
+     - pass, 23.3%; bad case 5.0%
    * - SLVT share
      - each level's final DEF, the top's newest layout until it is routed
      - at most 25% of the cells at each level
      - a larger share; ``slvt_bad.def`` (30%)
-     - pass, partition 12.5%, top 22.3% at ``route_global``
+     - pass, partition 13.2%, top 24.0% (30.0% in run 010, before the
+       recovery step)
    * - hold buffers
      - the same DEFs, the cells' LEFs
      - under 8% of the cell area at each level
      - a larger share, or a level with no clock tree; ``hold_bad.def``
        (13.2%)
-     - pass, partition 4.07% (3,556 buffers), top 0.65% (671) at
-       ``route_global``
+     - pass, partition 4.14% (3,636 buffers), top 1.12% (1,301)
    * - B0 ECO estimate
      - each level's final DEF and parasitics
      - at most 4% of the instances changed, hold buffers under 8% of the
        cell area, at each level
      - either limit; a level without a routed layout;
        ``eco_estimate_bad.txt`` (6.25% changed, 8.5% hold area)
-     - partition 0.80% (255 added, 211 resized of 58,091), hold buffers
-       4.16%; top not estimated (no routed top), so the check fails
+     - fail at the top: 7,924 added and 4,496 resized of 66,707, 18.62%,
+       nearly all for slew, hold buffers 1.35% (run 010); partition 0.36%
+       (117 added, 93 resized of 58,561), hold buffers 4.19%
    * - flat timing
      - both levels' netlists, the partition's parasitics for each of its six
        copies, the top's once it is routed
      - setup and hold slack of at least 0 in both modes at SS and FF
      - negative slack, a missing extraction, or a top without parasitics;
        a partition layout that no extraction belongs to
-     - fail, because the top has no parasitics yet; with ideal top wires,
-       setup 19.2 ps (func, SS) and hold 0.3 ps (func, FF), and 9.4 ps of
-       hold across the boundary (FF)
+     - fail, setup -33.5 ps (func, SS, the AHB slave's weights to E's
+       request unit); hold +2.1 ps at SS and +11.4 ps at FF, and +19.2 ps
+       across the boundary at FF; rclk registers of all levels within
+       81.8 ps of each other
 
 Scan shift
 ==========

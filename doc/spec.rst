@@ -51,7 +51,8 @@ Sizes
      - longer than any difference between link partners' reset release
    * - scan chains
      - 8 per partition, 4 rclk and 1 hclk at the top
-     - about 600 flops a chain
+     - 708 or 709 flops a chain in the partition, 777 on each rclk chain of
+       the top and 147 on its hclk chain
 
 A flit of sub-channel ``k`` uses bits ``[64k+63:64k]`` of a data bus and
 ``[3k+2:3k]`` of a VC bus. A flit of one lane or one sub-channel is 69 bits:
