@@ -82,3 +82,8 @@ report_tns
 write_db $final/scoter_rtr.odb
 write_def $final/scoter_rtr.def
 write_verilog $final/scoter_rtr.v
+
+# The parasitics are extracted again after the database is written, as in
+# the final stage, so that they are seen to belong to this layout.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/scoter_rtr.spef
