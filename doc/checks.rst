@@ -98,8 +98,8 @@ recovery (run 012).
        cell area, at each level
      - either limit; a level without a routed layout;
        ``eco_estimate_bad.txt`` (6.25% changed, 8.5% hold area)
-     - fail at the top: 7,924 added and 4,496 resized of 66,707, 18.62%,
-       nearly all for slew, hold buffers 1.35% (run 010); partition 0.36%
+     - fail at the top: 8,105 added and 4,634 resized of 66,707, 19.10%,
+       nearly all for slew, hold buffers 1.35% (run 012); partition 0.36%
        (117 added, 93 resized of 58,561), hold buffers 4.19%
    * - flat timing
      - both levels' netlists, the partition's parasitics for each of its six

@@ -40,6 +40,10 @@ of the global route, which that run passed.
    * - hold buffers of the top
      - 1.12%
      - 1.12%
+   * - B0 estimate of the top
+     - 18.62% of the instances
+     - 19.10% (LVT cells drive less, so more nets need a repeater at
+       100 ps)
 
 Not checked
 ===========
