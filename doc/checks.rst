@@ -72,9 +72,11 @@ recovery (run 012).
    * - channels between partitions
      - ``build/scoter_rtr/floorplan.def``, the partition's abstract
      - 15.000 um
-     - a wider plain channel; ``channels_bad.def`` (E moved 2 um right)
-     - pass, five channels of 15.000 um, and the knee band between W and
-       LLC as a band; bad case 17.000 um
+     - a wider plain channel, also the part of a band's gap that holds none
+       of its regions; ``channels_bad.def`` (E moved 2 um right)
+     - fail: five channels of 15.000 um, but the gap between W and LLC
+       holds the knee band's cells only from 15.168 um above W to
+       34.992 um below LLC (review table L-2, L-3); bad case 17.000 um
    * - notch
      - the same DEF
      - 20% to 30% of the bounding box

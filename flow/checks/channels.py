@@ -85,6 +85,18 @@ def main():
     for first, second, gap, inside in sorted(found, key=lambda item: -item[2]):
         if inside:
             print("band     %-12s %-12s %8.3f um, holds %s" % (first, second, gap / units, ", ".join(inside)))
+            # The parts of the gap that hold none of the band's cells are
+            # plain channels too, below and above the regions.
+            a, b = partitions[first], partitions[second]
+            axis = 1 if min(a[2], b[2]) > max(a[0], b[0]) else 0
+            low, high = (a, b) if a[axis] < b[axis] else (b, a)
+            band_low = min(regions[name][axis] for name in inside)
+            band_high = max(regions[name][axis + 2] for name in inside)
+            for side, width in (("below", band_low - low[axis + 2]), ("above", high[axis] - band_high)):
+                verdict = "over" if width > arguments.channel * units else "ok"
+                print("channel  %-12s %-12s %8.3f um %s the band, %s" % (first, second, width / units, side, verdict))
+                if verdict == "over":
+                    faults.append("channel %s the band between %s and %s is %.3f um" % (side, first, second, width / units))
             continue
         verdict = "over" if gap > arguments.channel * units else "ok"
         print("channel  %-12s %-12s %8.3f um %s" % (first, second, gap / units, verdict))
