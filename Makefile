@@ -36,10 +36,11 @@ ci-early: port-place synth-rtr
 .PHONY: ci ci-model ci-function ci-port ci-equiv ci-early
 
 # Hand-off views: GDS, abstract, Liberty per corner, netlist, SPEF and SDC
-handoff: port-gds port-views gds
+handoff: port-gds port-views gds views
 	@ls $(PORT_BUILD)/final/scoter_port.gds $(PORT_VIEWS)/scoter_port.lef $(PORT_VIEWS)/scoter_port_*.lib \
 		$(PORT_BUILD)/final/scoter_port.v $(PORT_BUILD)/final/scoter_port.spef $(PORT_BUILD)/final/scoter_port.sdc \
-		$(TOP_FINAL)/scoter_rtr.gds
+		$(TOP_FINAL)/scoter_rtr.gds $(TOP_VIEWS)/scoter_rtr.lef $(TOP_VIEWS)/scoter_rtr_*.lib \
+		$(TOP_FINAL)/scoter_rtr.v $(TOP_FINAL)/scoter_rtr.spef $(TOP_FINAL)/scoter_rtr.sdc
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. A failure here is the next work.

@@ -28,7 +28,7 @@ TOP_SDC ?= $(if $(findstring $(PROVISIONAL),$(TOP_NETLIST)),$(PROVISIONAL)/scote
 
 export PLATFORM_DIR TOP_BUILD PORT_LEF PORT_LIB PORT_FAST_LIB TOP_NETLIST TOP_SDC
 
-.PHONY: floorplan pdn place groute pictures cts route final gds final-picture
+.PHONY: floorplan pdn place groute pictures cts route final gds final-picture views
 floorplan: $(TOP_BUILD)/floorplan.odb
 pdn: $(TOP_BUILD)/pdn.odb
 place: $(TOP_BUILD)/place.odb
@@ -39,6 +39,7 @@ route: $(TOP_BUILD)/route.odb
 final: $(TOP_FINAL)/scoter_rtr.odb
 gds: $(TOP_FINAL)/scoter_rtr.gds
 final-picture: $(TOP_FINAL)/scoter_rtr.png
+views: $(TOP_BUILD)/views/scoter_rtr.lef
 
 LIBRARY_INPUTS := $(TOP_FLOW)/libraries.tcl $(PORT_LIB) $(TOP_SDC) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS)
 
@@ -120,3 +121,14 @@ $(TOP_FINAL)/scoter_rtr.gds: $(TOP_FINAL)/gds.sha
 # picture of the routed top for the run records
 $(TOP_FINAL)/scoter_rtr.png: $(TOP_FINAL)/scoter_rtr.odb $(TOP_FLOW)/final_picture.tcl
 	$(call top_picture,$(TOP_FLOW)/final_picture.tcl,$(TOP_BUILD)/final_picture.log)
+
+# abstract and timing views of the routed top for chip integration, one
+# session a corner, from constraints without the driving cells
+TOP_VIEWS := $(TOP_BUILD)/views
+$(TOP_VIEWS)/inputs.sha: $(TOP_FINAL)/scoter_rtr.odb $(TOP_SDC) $(TOP_FLOW)/views.tcl $(wildcard $(PORT_VIEWS)/scoter_port_*.lib) FORCE
+	$(hash_inputs)
+$(TOP_VIEWS)/scoter_rtr.lef: $(TOP_VIEWS)/inputs.sha
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS)/scoter_rtr_views.sdc
+	for corner in SS TT FF; do \
+	  TOP_VIEW_CORNER=$$corner PORT_VIEWS=$(PORT_VIEWS) $(call top_layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/views_$$corner.log) || exit 1; \
+	done
