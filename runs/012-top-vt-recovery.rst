@@ -45,9 +45,21 @@ of the global route, which that run passed.
      - 19.10% (LVT cells drive less, so more nets need a repeater at
        100 ps)
 
+Sign-off
+========
+
+Sign-off read this layout with ``--only structure,routing,levels`` (six
+cores, 58 minutes), and all three passed::
+
+    PASS  structure    7 of 7 items passed, 157 s
+            note: unread inputs that are listed: 8
+    PASS  routing      6 of 6 items passed, 3016 s
+    PASS  levels       1 of 1 items passed, 1 s
+
 Not checked
 ===========
 
-Sign-off has not read this layout. Its timing reports of run 010 stand
-for the setup, hold and slew figures in the README, and the swap did not
-change the worst setup or hold slack in the flow's own timing.
+Sign-off's timing, electrical, clock, drop, DRC and LVS checks have not
+read this layout. Its timing reports of run 010 stand for the setup, hold
+and slew figures in the README, and the swap did not change the worst
+setup or hold slack in the flow's own timing.
