@@ -21,7 +21,7 @@ the routing and the parasitics stay as they were::
     corner FF: setup 180.0 ps, hold 10.8 ps
 
 The stage ran on the routed database of run 010 (``make -f
-flow/scoter_rtr/top.mk final gds``, commit of this record). The route
+flow/scoter_rtr/top.mk final gds``, commit 9fe7c35). The route
 itself was not run again: its only change since run 010 is the setup bound
 of the global route, which that run passed.
 
