@@ -1,5 +1,7 @@
 # scoter_port scan chains, stitched by location after the first global placement
 
+source $::env(FLOW_ROOT)/flow/common/scan.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
@@ -11,35 +13,6 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   lappend flops [list $inst [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-}
-
-# net on a pin, made if the pin has none
-proc pin_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# a net that drives nothing, with the tie cells and buffers behind it
-proc remove_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} return
-      set driver [$iterm getInst]
-    }
-    if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
-    set next NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set next [$iterm getNet] }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
 }
 
 # Chain k takes the k-th band of flops from the top, equal in count. Inside

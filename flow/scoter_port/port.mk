@@ -34,13 +34,13 @@ $(PORT_BUILD)/2_2_pdn.odb: $(PORT_BUILD)/2_2_pdn.sha
 	$(port_env) FLOW_INPUT=$(PORT_BUILD)/2_1_floorplan.odb $(call port_layout,$(PORT_FLOW)/pdn.tcl,$(PORT_BUILD)/logs/2_2_pdn.log)
 
 # scan flops
-$(PORT_BUILD)/2_3_scan.sha: $(PORT_BUILD)/2_2_pdn.odb $(PORT_COMMON) $(PORT_FLOW)/scan.tcl FORCE
+$(PORT_BUILD)/2_3_scan.sha: $(PORT_BUILD)/2_2_pdn.odb $(PORT_COMMON) flow/common/scan.tcl $(PORT_FLOW)/scan.tcl FORCE
 	$(hash_inputs)
 $(PORT_BUILD)/2_3_scan.odb: $(PORT_BUILD)/2_3_scan.sha
 	$(port_env) FLOW_INPUT=$(PORT_BUILD)/2_2_pdn.odb $(call port_layout,$(PORT_FLOW)/scan.tcl,$(PORT_BUILD)/logs/2_3_scan.log)
 
 # global placement, scan chains, repair and detailed placement
-$(PORT_BUILD)/3_place.sha: $(PORT_BUILD)/2_3_scan.odb $(PORT_COMMON) $(PORT_FLOW)/place.tcl $(PORT_FLOW)/chains.tcl FORCE
+$(PORT_BUILD)/3_place.sha: $(PORT_BUILD)/2_3_scan.odb $(PORT_COMMON) flow/common/scan.tcl $(PORT_FLOW)/place.tcl $(PORT_FLOW)/chains.tcl FORCE
 	$(hash_inputs)
 $(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/3_place.sha
 	$(port_env) FLOW_INPUT=$(PORT_BUILD)/2_3_scan.odb $(call port_layout,$(PORT_FLOW)/place.tcl,$(PORT_BUILD)/logs/3_place.log)

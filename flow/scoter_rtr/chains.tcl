@@ -7,6 +7,8 @@
 # even number of lanes, left to right and back, and starts and ends at the
 # left end of its band.
 
+source [file dirname [info script]]/../common/scan.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,35 +36,6 @@ foreach inst [$block getInsts] {
   if {![dict exists $domains $port]} { error "flop [$inst getName] has no known clock ($port)" }
   set box [$inst getBBox]
   dict lappend domains $port [list $inst [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-}
-
-# net on a pin, made if the pin has none
-proc pin_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# a net that drives nothing, with the tie cells and buffers behind it
-proc remove_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} return
-      set driver [$iterm getInst]
-    }
-    if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
-    set next NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set next [$iterm getNet] }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
 }
 
 # order of one chain: lanes by height, snaking from the left edge and back

@@ -43,11 +43,11 @@ views: $(TOP_BUILD)/views/scoter_rtr.lef
 
 LIBRARY_INPUTS := $(TOP_FLOW)/libraries.tcl $(PORT_LIB) $(TOP_SDC) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS)
 
-$(TOP_BUILD)/floorplan.sha: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/check_tracks.tcl $(TOP_FLOW)/scan.tcl $(LIBRARY_INPUTS) $(PORT_LEF) $(TOP_NETLIST) FORCE
+$(TOP_BUILD)/floorplan.sha: $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/check_tracks.tcl $(TOP_FLOW)/scan.tcl flow/common/scan.tcl $(LIBRARY_INPUTS) $(PORT_LEF) $(TOP_NETLIST) FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/pdn.sha: $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pin_clearance.tcl $(LIBRARY_INPUTS) FORCE
 	$(hash_inputs)
-$(TOP_BUILD)/place.sha: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl $(TOP_FLOW)/crossing.tcl $(LIBRARY_INPUTS) FORCE
+$(TOP_BUILD)/place.sha: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/chains.tcl flow/common/scan.tcl $(TOP_FLOW)/crossing.tcl $(LIBRARY_INPUTS) FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/groute.sha: $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/crossing.tcl $(LIBRARY_INPUTS) FORCE
 	$(hash_inputs)
