@@ -144,7 +144,10 @@ plusargs (see the verification plan).
        column instead (R180, with N unmirrored below it) relieved the knee
        as much but cost about 130 ps on the lanes to E.
      - runs 005e and 009 (global route overflow 32,687 and 8,582 tracks on
-       the same netlist)
+       the same netlist); still open in run 013, where a clean build's
+       detailed route left 1,084 markers at the turn up to LLC, and the
+       trials that moved them to the crossing of the four lower channels
+       and back did not remove them
    * - L-2
      - The band's upper 20 um without cells and the 15 um channel above it
        make a 35 um strip without cells between the allocator and LLC,

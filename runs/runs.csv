@@ -55,3 +55,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 010,scoter_rtr,global route,-234.6,,,7393,,,010-top-route.rst
 010,scoter_rtr,routed (sign-off: setup and slew fail),-37.4,,45.5,,0,97553,010-top-route.rst
 012,scoter_rtr,final (SLVT recovery: 30.0% to 24.0%),-28.3,,10.8,,0,,012-top-vt-recovery.rst
+013,scoter_port,routed (sign-off PASS; as run 008),8.6,,11.9,,0,7310,013-top-signoff.rst
+013,scoter_rtr,global route,-163.7,,,8158,,,013-top-signoff.rst
+013,scoter_rtr,routed (sign-off: setup and slew fail),-70.5,,15.7,,0,97341,013-top-signoff.rst
+013t1,scoter_rtr,global route,-151.6,,,6499,,,013-top-signoff.rst
+013t1,scoter_rtr,routed (stopped: shorts left at the channel crossing),-35.7,,11.2,,116,,013-top-signoff.rst
+013t2,scoter_rtr,global route,-186.1,,,8395,,,013-top-signoff.rst
+013t2,scoter_rtr,routed (stopped in the repair),-76.6,,3.3,,,,013-top-signoff.rst
