@@ -168,10 +168,15 @@ partition's run of the same build. Its verdicts, in the order they came::
     PASS  crossings    7 of 7 items passed, 5711 s
     PASS  drc          3 of 3 items passed, 6890 s
 
-When this record was written, after 135 minutes, the run had not yet
-reported macros, routing, ir, clocks, sdc, constrained, exceptions, levels,
-goals and record; the audit of the shift mode's constraints at SS had run
-for 40 minutes on one thread.
+    PASS  macros       7 of 7 items passed, 8745 s
+
+When this record was written, after 182 minutes, the run had not yet
+reported routing, ir, clocks, sdc, constrained, exceptions, levels, goals
+and record: the audits of the constraints run one session at a time on one
+thread, and the one of the functional mode at SS had run for 37 minutes
+after that of the shift mode. The run ended with the session, so these
+checks have no verdict on this layout; run 012's routing and level checks
+passed on run 010's layout, not on this one.
 
 .. list-table::
    :header-rows: 1
