@@ -28,7 +28,8 @@ The top
 =======
 
 The same committed flow did not repeat run 010. From the same RTL, the same
-partition views and the same scripts, the top's stages gave:
+partition views and the same scripts (but for the global route's setup
+bound and the SLVT step, both added after run 010), the top's stages gave:
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +76,7 @@ where the time goes:
    * - ends
      - worst (flow)
      - where the time goes
-   * - lanes into E, N and Core (229 ends)
+   * - inputs of E, N and Core, most of them lanes (229 ends)
      - -56.9 ps, E to N
      - 12 to 15 repeaters on 840 um of wire, at 750 ps/mm against the
        325 ps/mm of the best wires; BUFx2 repeaters drive 16 fF (96 ps)
@@ -91,9 +92,9 @@ where the time goes:
        1.111 ns less the 610 ps link budget
 
 The repeaters were placed for the 100 ps slew at placement and added again
-by the routed repair, closely spaced on the lower layers; the setup repair
-after the route only sizes, and stopped with "further steps gained less
-than they cost".
+by the routed repair, closely spaced; the setup repair on global routes
+only sizes, and the one on extracted wires stopped with "further steps
+gained less than they cost".
 
 Trials
 ======
