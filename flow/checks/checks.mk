@@ -88,7 +88,7 @@ top_netlist = if [ -n "$(TOP_LAYOUT)" ] && [ ! $(TOP_LAYOUT_NETLIST) -nt $(TOP_L
 # flat timing across the hierarchy, both modes, slow and fast
 checks-flat:
 	@$(top_netlist)
-	python3 $(CHECK_FLOW)/flat_timing.py --port-def $(PORT_FINAL_DEF) --port-runs 'build/signoff/scoter_port.*' \
+	python3 $(CHECK_FLOW)/flat_timing.py --port-def $(PORT_FINAL_DEF) --port-runs 'build/signoff/scoter_port*' \
 	  --port-netlist $(PORT_FINAL_NETLIST) --port-spef $(PORT_FINAL_SPEF) --top-netlist $(TOP_LAYOUT_NETLIST) --top-stage $(TOP_STAGE) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF)) \
 	  --mode func=constraints/scoter_rtr.sdc shift=constraints/scoter_rtr_shift.sdc \
 	  --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS) --work $(CHECKS)/flat
@@ -96,7 +96,7 @@ checks-flat:
 # B0 ECO estimate on each routed level
 eco_env = CHECK_MACRO_LEFS="$(2)" CHECK_MACRO_LIBS_SS="$(3)" CHECK_MACRO_LIBS_FF="$(4)" CHECK_DEF=$(1) CHECK_SDC=$(5) \
 	CHECK_DATA_TRANSITION=100 CHECK_HOLD_UNCERTAINTY=10
-eco_spef = $(CHECK_FLOW)/parasitics.py --def $(1) --runs 'build/signoff/$(2).*' --netlist $(3) --spef $(4)
+eco_spef = $(CHECK_FLOW)/parasitics.py --def $(1) --runs 'build/signoff/$(2)*' --netlist $(3) --spef $(4)
 eco_run = if spefs=$$(python3 $(call eco_spef,$(1),$(2),$(3),$(4))); then set -- $$spefs; \
 	  $(5) CHECK_SPEF_SS=$$1 CHECK_SPEF_FF=$$2 $(CHECK_LAYOUT) $(CHECK_FLOW)/eco_estimate.tcl > $(CHECKS)/eco/$(2).log 2>&1; \
 	else echo "no routed layout with parasitics: $(1)" > $(CHECKS)/eco/$(2).log; fi
@@ -130,7 +130,7 @@ checks-cases: $(CHECKS)/cells.v
 	! python3 $(CHECK_FLOW)/vt_share.py --level case=$(CHECK_CASES)/slvt_bad.def
 	! python3 $(CHECK_FLOW)/hold_buffers.py --level case=$(CHECK_CASES)/hold_bad.def
 	! python3 $(CHECK_FLOW)/eco_limits.py --level case=$(CHECK_CASES)/eco_estimate_bad.txt
-	! python3 $(CHECK_FLOW)/flat_timing.py --port-def $(CHECK_CASES)/utilization_bad.def --port-runs 'build/signoff/scoter_port.*' \
+	! python3 $(CHECK_FLOW)/flat_timing.py --port-def $(CHECK_CASES)/utilization_bad.def --port-runs 'build/signoff/scoter_port*' \
 	  --port-netlist $(CHECK_CASES)/missing.v --port-spef $(CHECK_CASES)/missing.spef \
 	  --top-netlist $(TOP_LAYOUT_NETLIST) --top-stage synth --mode func=constraints/scoter_rtr.sdc \
 	  --timer "$(CHECK_TIMER)" --work $(CHECKS)/cases/flat
