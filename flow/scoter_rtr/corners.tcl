@@ -2,11 +2,17 @@
 
 set platform $::env(PLATFORM_DIR)
 define_corners SS FF
+# One file for each group: the platform also holds a later RVT FF file of
+# the SIMPLE cells, whose XOR and XNOR arcs the earlier pins don't take, so
+# a glob over both left those arcs untimed at FF.
+set nldm $platform/lib/NLDM
 foreach corner {SS FF} {
   foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-    }
+    read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
 }
 foreach lib $::env(PORT_LIB) {
