@@ -37,11 +37,16 @@ global_placement -routability_driven -incremental -density 0.60
 source [file dirname [info script]]/crossing.tcl
 report_crossing "before repeaters"
 
-estimate_parasitics -placement
+# Port buffers and repeaters
+# Case analysis holds scan_en and test_mode in the functional mode, and
+# buffer_ports passes by such inputs while the estimate gives their nets no
+# wire, so test_mode reached all six partitions from its pin unbuffered
+# (768 ps of slew in run 013). They are freed until their trees are built.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-# scan_en and test_mode are buffered with the data nets, although case
-# analysis holds them in the functional mode.
-repair_design -case_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
 # Timing repair works on legal places. Legalizing after it once pulled a
