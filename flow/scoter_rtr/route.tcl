@@ -94,8 +94,11 @@ if {$antenna_rules} {
 }
 
 # detailed route
+# The layout tool's settings may give the router options of its own.
+set route_options {}
+if {[info exists top_route_options]} { set route_options $top_route_options }
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $out/route_drc.rpt -verbose 1
+  -output_drc $out/route_drc.rpt -verbose 1 {*}$route_options
 check_antennas
 
 # repair on extracted wires, where the layout tool has a step for it
