@@ -6,3 +6,8 @@
 # the estimate by gcell centres keeps the trunks over them, with the
 # repeaters in the channels.
 set_global_route_estimate centers
+
+# Without a time limit the router stops after two starts, which left 1,084
+# violations at the turn of the lanes up to LLC in run 013. With one it
+# starts again from the wires it has for as long as the count falls.
+set top_route_options {-droute_time_limit 2700}

@@ -1,5 +1,10 @@
 # laypnr repair on extracted wires at the top, after the detailed route
 
+# Markers that the detailed route left are mended first, since a repair
+# round whose route ends with more of them is undone (run 013: 1,084 left,
+# and the first round's 6,928 changes were put back).
+finish_route
+
 # As for the partition, with the top's routing layers up to M7: slew to
 # 125 ps, 15 ps inside sign-off's limit, and the further rounds that turn
 # to limits alone. Its repair of nets that neighbours throw stays off
