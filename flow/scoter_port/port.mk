@@ -105,6 +105,13 @@ $(PORT_VIEWS)/scoter_port.lef: $(PORT_VIEWS)/inputs.sha
 	    $(call port_layout,$(PORT_FLOW)/views.tcl,$(PORT_BUILD)/logs/7_views_$$corner.log) || exit 1; \
 	done
 
+# the partition's netlist without fillers and taps, which stands for it in
+# the top's gate-level runs
+$(PORT_FINAL)/logic.sha: $(PORT_FINAL)/scoter_port.odb $(PORT_FLOW)/logic_netlist.tcl FORCE
+	$(hash_inputs)
+$(PORT_FINAL)/scoter_port_logic.v: $(PORT_FINAL)/logic.sha
+	FLOW_FINAL=$(PORT_FINAL) $(call port_layout,$(PORT_FLOW)/logic_netlist.tcl,$(PORT_BUILD)/logs/6_logic_netlist.log)
+
 # floorplan and scan targets on the placed design
 port-check: $(PORT_BUILD)/3_place.odb
 	python3 flow/check_floorplan.py --def $(PORT_BUILD)/3_place.def \
@@ -121,8 +128,9 @@ port-final: $(PORT_FINAL)/scoter_port.odb
 port-gds: $(PORT_FINAL)/scoter_port.gds
 port-picture: $(PORT_FINAL)/scoter_port.png
 port-views: $(PORT_VIEWS)/scoter_port.lef
+port-logic-netlist: $(PORT_FINAL)/scoter_port_logic.v
 
-.PHONY: port-synth port-floorplan port-pdn port-scan port-place port-cts port-route port-final port-gds port-picture port-views port-check
+.PHONY: port-synth port-floorplan port-pdn port-scan port-place port-cts port-route port-final port-gds port-picture port-views port-logic-netlist port-check
 
 # The check must fail on a layout that breaks the targets.
 port-check-cases:
