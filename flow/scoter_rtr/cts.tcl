@@ -68,6 +68,29 @@ report_clock_skew
 report_clock_latency
 report_corners
 
+# Clock loads over the clock limit
+# The tree builder can leave a long branch behind one buffer: in trial t4
+# of run 014 a 300 um net from the knee band to the lower column reached
+# clkbuf_3_1_0_rclk at 258 ps. Such a load gets a buffer of its own,
+# halfway from the net's driver.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_loads_buffered 0
+foreach net [get_nets -quiet clknet_*] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] driver_x driver_y
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin slew_max_rise] <= 100} continue
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] load_x load_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $pin] -location [list $x $y] -buffer_name clkbuf_load
+    incr clock_loads_buffered
+  }
+}
+puts "clock loads buffered: $clock_loads_buffered"
+estimate_parasitics -placement
+
 # repair
 # Hold is repaired at both corners with a margin of 10 ps above the 5 ps
 # of uncertainty, for the wires of the route to come.
