@@ -20,8 +20,12 @@ ci-model:
 	cd model && python3 -m unittest -q
 
 # lock, design, bench, coverage and mutants of the router's RTL and testbench
-ci-function:
-	signoff run signoff/scoter_rtr.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(SIGNOFF_CORES)
+# The partition's gate-level model is its routed netlist, which CI does not
+# build: these checks only need a netlist with its ports, and take the
+# synthesized one.
+CI_PORT_MODEL := -D port_model=$(PORT_NETLIST)
+ci-function: $(PORT_NETLIST)
+	signoff run signoff/scoter_rtr.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(SIGNOFF_CORES) $(CI_PORT_MODEL)
 
 # the partition through placement, held to its floorplan and scan targets
 ci-port: port-place port-check port-check-cases
@@ -31,7 +35,7 @@ ci-equiv: port-equiv
 # constraints and taps of both levels before routing
 ci-early: port-place synth-rtr
 	signoff run signoff/scoter_port.toml --early $(PORT_BUILD)/3_place.def --out $(CI)/early-port -j $(SIGNOFF_CORES)
-	signoff run signoff/scoter_rtr.toml --early $(RTR_NETLIST) --out $(CI)/early-rtr -j $(SIGNOFF_CORES)
+	signoff run signoff/scoter_rtr.toml --early $(RTR_NETLIST) --out $(CI)/early-rtr -j $(SIGNOFF_CORES) $(CI_PORT_MODEL)
 
 .PHONY: ci ci-model ci-function ci-port ci-equiv ci-early
 
@@ -44,7 +48,7 @@ handoff: port-gds port-views gds views
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. A failure here is the next work.
-signoff: port-gds port-views
+signoff: port-gds port-views port-logic-netlist
 	signoff run signoff/scoter_port.toml -j $(SIGNOFF_CORES)
 	$(MAKE) gds
 	signoff run signoff/scoter_rtr.toml -j $(SIGNOFF_CORES)

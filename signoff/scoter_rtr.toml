@@ -2,10 +2,20 @@ include = ["signoff/scoter_rtr.limits.toml", "signoff/scoter_rtr.ports.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+# The partition stands in the gate-level runs as its routed netlist without
+# fillers and taps (make port-logic-netlist). Checks of the RTL alone need
+# only a netlist with the same ports, and CI, which routes no partition,
+# gives the synthesized one.
+port_model = "build/scoter_port/final/scoter_port_logic.v"
+# A trial layout in a build folder of its own is judged with
+# -D top_build=FOLDER and an --out of its own.
+top_build = "build/scoter_rtr"
+
 [files]
 synth = "build/scoter_rtr/synth/scoter_rtr.v"
-def = "build/scoter_rtr/final/scoter_rtr.def"
-gds = "build/scoter_rtr/final/scoter_rtr.gds"
+def = "$top_build/final/scoter_rtr.def"
+gds = "$top_build/final/scoter_rtr.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -13,6 +23,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "scoter_port"
+model = ["$port_model"]
 lef = "build/scoter_port/views/scoter_port.lef"
 gds = "build/scoter_port/final/scoter_port.gds"
 lib = { slow = "build/scoter_port/views/scoter_port_slow.lib", typical = "build/scoter_port/views/scoter_port_typical.lib", fast = "build/scoter_port/views/scoter_port_fast.lib" }
