@@ -182,3 +182,10 @@ over the sign-off limit (run 007a). The pins that end between 100 and
 repair the case analysis on ``scan_en`` and ``test_mode`` is lifted, since
 the timer gives a held net no slew and a detoured ``scan_en`` branch
 otherwise reached 148 ps unseen.
+
+The same holds at the top's placement. The placement estimate gives a net
+under case analysis no wire, and the port buffers pass such inputs by, so
+in run 013 ``test_mode`` ran from its pin to all six partitions without a
+buffer and reached them at 768 ps. The top's placement therefore lifts the
+case analysis on both inputs for its port buffers and its repair, with a
+fresh estimate, and sets it again before the timing repair.

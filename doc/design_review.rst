@@ -144,10 +144,12 @@ plusargs (see the verification plan).
        column instead (R180, with N unmirrored below it) relieved the knee
        as much but cost about 130 ps on the lanes to E.
      - runs 005e and 009 (global route overflow 32,687 and 8,582 tracks on
-       the same netlist); still open in run 013, where a clean build's
-       detailed route left 1,084 markers at the turn up to LLC, and the
-       trials that moved them to the crossing of the four lower channels
-       and back did not remove them
+       the same netlist); in run 013 a clean build's detailed route left
+       1,084 markers at the turn up to LLC. With the router's time limit
+       (run 014, trial t4) the same spot routed clean in the router's
+       second start, as it did in run 015's clean build with the clock
+       loads buffered, though the global route still asks 160% of what
+       detailed routing can fill at (117.4, 304.4) um
    * - L-2
      - The band's upper 20 um without cells and the 15 um channel above it
        make a 35 um strip without cells between the allocator and LLC,

@@ -62,3 +62,14 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 013t1,scoter_rtr,routed (stopped: shorts left at the channel crossing),-35.7,,11.2,,116,,013-top-signoff.rst
 013t2,scoter_rtr,global route,-186.1,,,8395,,,013-top-signoff.rst
 013t2,scoter_rtr,routed (stopped in the repair),-76.6,,3.3,,,,013-top-signoff.rst
+014,scoter_rtr,whole sign-off of run 013's layout (cut off by the machine's shutdown; 9 checks without verdict),-70.5,,15.7,,0,97341,014-top-route-closes.rst
+014t3,scoter_rtr,global route,-227.9,,,6811,,,014-top-route-closes.rst
+014t3,scoter_rtr,routed (stopped in the repair),-107.6,,10.5,,21,,014-top-route-closes.rst
+014t4,scoter_rtr,global route,-179.3,,,5303,,,014-top-route-closes.rst
+014t4,scoter_rtr,routed (sign-off slack and electrical only: 21 pins over 140 ps),-53.6,-8026,6.8,,,97537,014-top-route-closes.rst
+014t5,scoter_rtr,global route,-161.9,,,6806,,,014-top-route-closes.rst
+014t5,scoter_rtr,routed (stopped in the repair),-294.7,,10.7,,305,,014-top-route-closes.rst
+014t6,scoter_rtr,routed (t4 with eight repair rounds; flow timing),-43.7,-9176,10.2,,,,014-top-route-closes.rst
+014t7,scoter_rtr,clock tree (stopped: clock branch still 258 ps),,,,,,,014-top-route-closes.rst
+014t8,scoter_rtr,global route,-128.0,,,6461,,,014-top-route-closes.rst
+014t8,scoter_rtr,routed (flow timing; not signed off),-31.3,,10.8,,0,,014-top-route-closes.rst
