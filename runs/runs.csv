@@ -73,3 +73,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 014t7,scoter_rtr,clock tree (stopped: clock branch still 258 ps),,,,,,,014-top-route-closes.rst
 014t8,scoter_rtr,global route,-128.0,,,6461,,,014-top-route-closes.rst
 014t8,scoter_rtr,routed (flow timing; not signed off),-31.3,,10.8,,0,,014-top-route-closes.rst
+015,scoter_port,routed (sign-off PASS; as runs 008 and 013),8.6,,11.9,,0,7310,015-both-levels-signoff.rst
+015,scoter_rtr,global route,-128.0,,,6461,,,015-both-levels-signoff.rst
+015,scoter_rtr,routed (whole sign-off: ir and slack fail; record errs),-53.5,-3148,8.9,,0,97474,015-both-levels-signoff.rst
