@@ -76,3 +76,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 015,scoter_port,routed (sign-off PASS; as runs 008 and 013),8.6,,11.9,,0,7310,015-both-levels-signoff.rst
 015,scoter_rtr,global route,-128.0,,,6461,,,015-both-levels-signoff.rst
 015,scoter_rtr,routed (whole sign-off: ir and slack fail; record errs),-53.5,-3148,8.9,,0,97474,015-both-levels-signoff.rst
+016,scoter_port,routed (sign-off PASS; as run 015),8.6,,11.9,,0,7310,016-top-record.rst
+016,scoter_rtr,routed (whole sign-off with --record: OPEN on ir slack electrical),-53.5,-3148,8.9,,0,97474,016-top-record.rst
