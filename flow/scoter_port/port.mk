@@ -95,7 +95,8 @@ $(PORT_FINAL)/scoter_port.png: $(PORT_FINAL)/scoter_port.odb $(PORT_FLOW)/pictur
 # parasitics, one session a corner, so that no view takes another corner's
 # delays
 PORT_VIEWS := $(PORT_BUILD)/views
-$(PORT_VIEWS)/inputs.sha: $(PORT_FINAL)/scoter_port.odb $(PORT_SDC) $(PORT_COMMON) $(LAYOUT_SETTINGS) $(PORT_FLOW)/views.tcl FORCE
+$(PORT_VIEWS)/inputs.sha: $(PORT_FINAL)/scoter_port.odb $(PORT_SDC) $(PORT_COMMON) $(LAYOUT_SETTINGS) $(PORT_FLOW)/views.tcl \
+		$(PORT_FLOW)/supply_pins.py FORCE
 	$(hash_inputs)
 $(PORT_VIEWS)/scoter_port.lef: $(PORT_VIEWS)/inputs.sha
 	grep -v '^set_driving_cell' $(PORT_SDC) > $(PORT_VIEWS)/scoter_port_views.sdc
@@ -104,6 +105,7 @@ $(PORT_VIEWS)/scoter_port.lef: $(PORT_VIEWS)/inputs.sha
 	    FLOW_INPUT=$(PORT_FINAL)/scoter_port.odb FLOW_FINAL=$(PORT_FINAL) \
 	    $(call port_layout,$(PORT_FLOW)/views.tcl,$(PORT_BUILD)/logs/7_views_$$corner.log) || exit 1; \
 	done
+	python3 $(PORT_FLOW)/supply_pins.py --lef $@ --def $(PORT_FINAL)/scoter_port.def
 
 # the partition's netlist without fillers and taps, which stands for it in
 # the top's gate-level runs
