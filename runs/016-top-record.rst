@@ -66,7 +66,15 @@ the rail has no via east of x = 374.4 um and is fed over 64 um of M1 and
 M2 rail. The VDD rail above it (y = 248.13 um) lost its vias east of
 x = 369.0 um the same way.
 
-Not run
-=======
+The B0 estimate
+===============
 
-- The B0 ECO estimate (``make checks-eco``) was not run on this layout.
+``make checks-eco`` on this run's sign-off parasitics, at 10 ps of hold
+uncertainty and a 100 ps transition::
+
+    scoter_port: 140 added and 129 resized of 58561 instances, 0.46% (at most 4%), hold buffers 307.9 of 7317.3 um2, 4.21% (under 8%)
+    scoter_rtr: 7999 added and 4514 resized of 66221 instances, 18.90% (at most 4%), hold buffers 91.4 of 9388.4 um2, 0.97% (under 8%)
+    scoter_rtr: after repair, hold 24.9 ps (SS) 5.7 ps (FF), 0 hold endpoints and 290 slew pins left
+
+The top's share fell from 27.93% (run 013) with the clock loads buffered,
+but the transition target still touches nearly one instance in five.
