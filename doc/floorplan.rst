@@ -478,4 +478,17 @@ points on each are the sources of the static drop analysis
 ``[power]`` table). The outline has 126 bump sites.
 
 The static drop limit of 3% is shared as 1.5% in the partition and 1.5% at
-the top. The drop at the top has not been analysed yet.
+the top. A drop analysis at the top feeds an instance's current into the
+middle of each of its pin shapes. The partition draws its current where
+its M5 straps meet the M6 pin straps, every 5.4 um, so its abstract gives
+each M6 strap in pieces, one around each M5 strap. With whole straps each
+partition's 57.9 mA entered at fourteen points and read 2.92% at the top
+(run 016).
+
+The grid is built before the edge pins move clear of the straps, so the
+last rails under the core port's pins along the notch lost their stacked
+vias under the last M7 straps (the last VSS rail has none east of
+x = 374.4 um). That rail reads 3.27% (run 016). Building the grid again
+after the pin moves restores the vias, but it moved the placement enough
+to cost the top 166 ps of setup in the flow (run 017), so it was left
+open.
