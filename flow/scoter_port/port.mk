@@ -105,7 +105,7 @@ $(PORT_VIEWS)/scoter_port.lef: $(PORT_VIEWS)/inputs.sha
 	    FLOW_INPUT=$(PORT_FINAL)/scoter_port.odb FLOW_FINAL=$(PORT_FINAL) \
 	    $(call port_layout,$(PORT_FLOW)/views.tcl,$(PORT_BUILD)/logs/7_views_$$corner.log) || exit 1; \
 	done
-	python3 $(PORT_FLOW)/supply_pins.py --lef $@ --def $(PORT_FINAL)/scoter_port.def
+	python3 $(PORT_FLOW)/supply_pins.py --lef $@ --def $(PORT_FINAL)/scoter_port.def || { rm -f $@; exit 1; }
 
 # the partition's netlist without fillers and taps, which stands for it in
 # the top's gate-level runs
