@@ -51,7 +51,13 @@ puts "bank clock pins off the tree: [llength $bank_pins]"
 # Skew is bounded at 10 ps, because the tree builder otherwise spends it on
 # setup, and sign-off wants the port registers within 30 ps of the mean
 # arrival after routing and derates have added their share.
-clock_tree_synthesis -max_skew 10 -max_sink_slew 70
+# Each column's gated tree spans the partition's width. In run 018 its
+# first net ran 215 um from one BUFx12f to four quarter buffers, 10 to
+# 165 um along the bottom edge, and reached 110.6 ps at sign-off's slow
+# corner against the 100 ps of clock nets (seen by the later stepping's
+# check), which the tree builder's estimate had passed. Cells of the tree
+# are therefore at most 60 um apart.
+clock_tree_synthesis -max_skew 10 -max_sink_slew 70 -distance_between_buffers 60
 
 # banks on the register tree
 # Each bank gets a buffer of its own beside a last-level buffer of the
