@@ -30,7 +30,7 @@ SIGNOFF_CORES ?= 8
 CI_JOBS ?= 6
 CI_FUNCTION_CORES ?= 12
 CI_EARLY_CORES ?= 4
-CI_CHECKS := ci-function ci-model ci-port ci-equiv ci-early
+CI_CHECKS := ci-function ci-model ci-port ci-equiv ci-early ci-constraints
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_CHECKS)
@@ -52,6 +52,17 @@ ci-port: port-place port-check port-check-cases
 
 ci-equiv: port-equiv port-swap-equiv port-swap-equiv-bad
 
+# The B0 constraints are written from the A0 ones (constraints/b0_sdc.py);
+# the committed files must agree with it, and a stale file and an A0 file
+# without its transition line must fail.
+B0_SDC_CASES := tests/cases/b0_sdc
+ci-constraints:
+	python3 constraints/b0_sdc.py --check
+	python3 constraints/b0_sdc.py --check $(B0_SDC_CASES)/a0.sdc:$(B0_SDC_CASES)/b0_good.sdc
+	! python3 constraints/b0_sdc.py --check $(B0_SDC_CASES)/a0.sdc:$(B0_SDC_CASES)/b0_stale.sdc
+	! python3 constraints/b0_sdc.py --check $(B0_SDC_CASES)/a0_no_transition.sdc:$(B0_SDC_CASES)/b0_good.sdc
+	@echo "ci-constraints: B0 constraints agree with A0's, and both bad cases fail"
+
 # constraints and taps of both levels before routing
 ci-early: ci-early-port ci-early-rtr
 
@@ -61,7 +72,7 @@ ci-early-port: port-place
 ci-early-rtr: $(RTR_NETLIST) $(PORT_NETLIST)
 	signoff run signoff/scoter_rtr.toml --early $(RTR_NETLIST) --out $(CI)/early-rtr -j $(CI_EARLY_CORES) $(CI_PORT_MODEL)
 
-.PHONY: ci ci-model ci-function ci-port ci-equiv ci-early ci-early-port ci-early-rtr
+.PHONY: ci ci-model ci-function ci-port ci-equiv ci-early ci-early-port ci-early-rtr ci-constraints
 
 # Every level from a clean checkout to GDS, A0 and then its B0 ECO, with
 # the sign-off command on each and the project's own checks. A failure here

@@ -1,4 +1,5 @@
 # scoter_port, functional mode of the B0 stepping (ps, fF)
+# Written by constraints/b0_sdc.py from scoter_port.sdc: edit that file and run it again.
 
 # rclk
 create_clock -name rclk -period 1111 [get_ports rclk]

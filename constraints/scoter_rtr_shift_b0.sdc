@@ -1,4 +1,5 @@
 # scoter_rtr, scan shift mode of the B0 stepping (ps, fF)
+# Written by constraints/b0_sdc.py from scoter_rtr_shift.sdc: edit that file and run it again.
 
 # rclk and hclk from the tester
 create_clock -name rclk -period 10000 [get_ports rclk]

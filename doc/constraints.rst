@@ -231,7 +231,9 @@ B0 stepping
 The B0 constraints (``constraints/*_b0.sdc``) are the A0 files with two
 lines changed in each mode: the hold uncertainty of every clock is 10 ps
 instead of 5 ps, and the transition limit on the design is 100 ps instead
-of 140 ps. The clock paths keep their 100 ps limit, and every budget,
+of 140 ps. ``constraints/b0_sdc.py`` writes them from the A0 files and
+stops if an A0 file lacks either line; CI checks that the committed files
+agree with it, so a change to an A0 budget reaches B0 by running it. The clock paths keep their 100 ps limit, and every budget,
 derate and exception stays as it is. The hold uncertainty holds at every
 corner, so TT is held to 10 ps as well, which costs nothing there (the
 partition's hold is +15.0 ps at TT in run 019).
