@@ -20,7 +20,7 @@ BANK_MODEL := rtl/macros/fakeregfile_64x64.sv
 # last rerun of an earlier one is stale, so the newest file wins over the
 # order of the stages.
 TOP_BUILD_DIR := build/scoter_rtr
-TOP_STAGES := final/scoter_rtr route route_global cts groute
+TOP_STAGES := final/scoter_rtr route_eco route route_global cts groute
 TOP_LAYOUT := $(firstword $(shell ls -t $(foreach stage,$(TOP_STAGES),$(wildcard $(TOP_BUILD_DIR)/$(stage).odb)) 2>/dev/null))
 TOP_LAYOUT_DEF := $(TOP_LAYOUT:.odb=.def)
 TOP_STAGE := $(patsubst scoter_rtr,final,$(notdir $(basename $(TOP_LAYOUT))))

@@ -4,7 +4,7 @@ set out $::env(TOP_BUILD)
 set final $out/final
 file mkdir $final
 source [file dirname [info script]]/corners.tcl
-read_db $out/route.odb
+read_db $out/route_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

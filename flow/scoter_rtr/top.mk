@@ -28,7 +28,7 @@ TOP_SDC ?= $(if $(findstring $(PROVISIONAL),$(TOP_NETLIST)),$(PROVISIONAL)/scote
 
 export PLATFORM_DIR TOP_BUILD PORT_LEF PORT_LIB PORT_FAST_LIB TOP_NETLIST TOP_SDC
 
-.PHONY: floorplan pdn place groute pictures cts route final gds final-picture views
+.PHONY: floorplan pdn place groute pictures cts route route-eco final gds final-picture views
 floorplan: $(TOP_BUILD)/floorplan.odb
 pdn: $(TOP_BUILD)/pdn.odb
 place: $(TOP_BUILD)/place.odb
@@ -36,6 +36,7 @@ groute: $(TOP_BUILD)/groute.odb
 pictures: $(TOP_BUILD)/groute_congestion.png
 cts: $(TOP_BUILD)/cts.odb
 route: $(TOP_BUILD)/route.odb
+route-eco: $(TOP_BUILD)/route_eco.odb
 final: $(TOP_FINAL)/scoter_rtr.odb
 gds: $(TOP_FINAL)/scoter_rtr.gds
 final-picture: $(TOP_FINAL)/scoter_rtr.png
@@ -92,8 +93,15 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	$(call top_layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log)
 	@grep -E "^global route:|^corner " $(TOP_BUILD)/route.log
 
+# Last slew repair on the routed top's whole extraction
+$(TOP_BUILD)/route_eco.sha: $(TOP_FLOW)/route_eco.tcl eco/common.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
+	$(hash_inputs)
+$(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco.sha
+	$(call top_layout,$(TOP_FLOW)/route_eco.tcl,$(TOP_BUILD)/route_eco.log)
+	@grep -E "^eco |^route eco" $(TOP_BUILD)/route_eco.log
+
 # The final database, then SLVT cells with slack to spare back to LVT
-$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
+$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
 	$(call top_layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final.log)
