@@ -91,14 +91,15 @@ proc changed_nets {snapshot} {
 }
 
 # Cells that the ECO left alone are locked while the legalizer places the
-# new and resized ones, so that no other cell moves.
+# new, resized and moved ones, so that no other cell moves.
 proc place_changed_cells {snapshot} {
   set before [lindex $snapshot 0]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} continue
+    lassign [dict get $before $name] master location
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -170,4 +171,33 @@ proc stronger_drivers {} {
     incr swapped
   }
   return $swapped
+}
+
+# Input buffers whose pin is over the transition limit and whose net comes
+# straight from an input port. Each is moved onto its port's pin, and the
+# legalizer then puts it in the nearest free site, so the port's wire
+# becomes short; its wire is routed again as that of a moved cell. Returns
+# the number moved.
+proc buffers_to_ports {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set port [get_ports -quiet $name]
+      if {$port eq ""} continue
+      set net [get_nets -quiet -of_objects $port]
+      set pin [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $pin] != 1} continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set bterms [[$iterm getNet] getBTerms]
+    if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} continue
+    set box [[lindex $bterms 0] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    incr moved
+  }
+  return $moved
 }

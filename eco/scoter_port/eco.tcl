@@ -54,6 +54,10 @@ foreach pass {1 2} {
 foreach pass {1 2 3 4} {
   puts "eco transition: [stronger_drivers] drivers to a larger size"
 }
+# An input buffer over the limit that its port drives has nothing to grow.
+# In run 023 seven such pins stood at up to 137 ps, on port wires of 143 um
+# between a pin and a buffer 13 um apart, so the buffer moves to its pin.
+puts "eco transition: [buffers_to_ports] input buffers moved to their pins"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_eco transition
 report_changes $snapshot
