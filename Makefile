@@ -87,6 +87,7 @@ signoff: port-gds port-views port-logic-netlist
 	$(MAKE) port-signoff-views
 	$(MAKE) port-b0-gds port-b0-views port-b0-logic-netlist
 	signoff run signoff/scoter_port_b0.toml -j $(SIGNOFF_CORES)
+	$(MAKE) port-b0-signoff-views
 	$(MAKE) synth-rtr
 	$(MAKE) gds
 	signoff run signoff/scoter_rtr.toml -j $(SIGNOFF_CORES)

@@ -56,12 +56,18 @@ $(ECO_PORT)/logic.sha: $(ECO_PORT)/scoter_port.odb $(PORT_FLOW)/logic_netlist.tc
 $(ECO_PORT)/scoter_port_logic.v: $(ECO_PORT)/logic.sha
 	FLOW_FINAL=$(ECO_PORT) $(call port_layout,$(PORT_FLOW)/logic_netlist.tcl,$(ECO_PORT)/logs/logic_netlist.log)
 
+# timing views for the top's B0 sign-off, from the B0 partition's sign-off
+# extraction, as for A0
+ECO_PORT_SIGNOFF_VIEWS := $(ECO_PORT)/signoff_views
+$(eval $(call port_signoff_views,$(ECO_PORT_SIGNOFF_VIEWS),$(ECO_PORT),$(ECO_PORT_SDC),$(ECO_PORT)/logs))
+
 port-b0: $(ECO_PORT)/scoter_port.odb
 port-b0-gds: $(ECO_PORT)/scoter_port.gds
 port-b0-views: $(ECO_PORT_VIEWS)/scoter_port.lef
 port-b0-logic-netlist: $(ECO_PORT)/scoter_port_logic.v
+port-b0-signoff-views: $(ECO_PORT_SIGNOFF_VIEWS)/scoter_port_slow.lib
 
-.PHONY: port-b0 port-b0-gds port-b0-views port-b0-logic-netlist
+.PHONY: port-b0 port-b0-gds port-b0-views port-b0-logic-netlist port-b0-signoff-views
 
 # The top's B0 reads the partition's B0 views and GDS. Its folder is laid
 # out as the top's own build, so that the views step serves it as it is.

@@ -30,12 +30,14 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The B0 partition is timed on views written from its B0 sign-off extraction
+# (make port-b0-signoff-views); the top's B0 ECO used the views of its own.
 [[macro]]
 name = "scoter_port"
 model = ["$port_model"]
 lef = "$port_b0/views/scoter_port.lef"
 gds = "$port_b0/scoter_port.gds"
-lib = { slow = "$port_b0/views/scoter_port_slow.lib", typical = "$port_b0/views/scoter_port_typical.lib", fast = "$port_b0/views/scoter_port_fast.lib" }
+lib = { slow = "$port_b0/signoff_views/scoter_port_slow.lib", typical = "$port_b0/signoff_views/scoter_port_typical.lib", fast = "$port_b0/signoff_views/scoter_port_fast.lib" }
 
 # B0 targets: 10 ps of hold uncertainty and a 100 ps transition limit
 [[mode]]

@@ -113,23 +113,30 @@ $(PORT_VIEWS)/scoter_port.lef: $(PORT_VIEWS)/inputs.sha
 # of the layout views up to 15 ps slower than the same paths timed flat
 # (run 021). The top is laid out against the layout views, which need no
 # sign-off of the partition first, and signed off against these.
-PORT_SIGNOFF_VIEWS := $(PORT_BUILD)/signoff_views
 PORT_SIGNOFF_RUNS := build/signoff/scoter_port*
-port_parasitics = python3 flow/checks/parasitics.py --signoff-only --def $(PORT_FINAL)/scoter_port.def --runs '$(PORT_SIGNOFF_RUNS)' \
-	--netlist $(PORT_FINAL)/scoter_port.v --spef $(PORT_FINAL)/scoter_port.spef --corners $(1)
-$(PORT_SIGNOFF_VIEWS)/inputs.sha: $(PORT_FINAL)/scoter_port.odb $(PORT_SDC) $(PORT_COMMON) $(LAYOUT_SETTINGS) \
-		$(PORT_FLOW)/signoff_views.tcl flow/checks/parasitics.py $(wildcard $(PORT_SIGNOFF_RUNS)/report.json) FORCE
-	mkdir -p $(@D)
-	$(hash_inputs)
-$(PORT_SIGNOFF_VIEWS)/scoter_port_slow.lib: $(PORT_SIGNOFF_VIEWS)/inputs.sha
-	grep -v '^set_driving_cell' $(PORT_SDC) > $(PORT_SIGNOFF_VIEWS)/scoter_port_views.sdc
+
+# $(call port_signoff_views,FOLDER,ROUTED FOLDER,SDC,LOG FOLDER): views of the
+# routed partition in ROUTED FOLDER (its .odb, .def, .v and .spef), one
+# session a corner, from the sign-off run that read that very DEF
+define port_signoff_views
+$(1)/inputs.sha: $(2)/scoter_port.odb $(3) $$(PORT_COMMON) $$(LAYOUT_SETTINGS) \
+		$$(PORT_FLOW)/signoff_views.tcl flow/checks/parasitics.py $$(wildcard $$(PORT_SIGNOFF_RUNS)/report.json) FORCE
+	mkdir -p $$(@D)
+	$$(hash_inputs)
+$(1)/scoter_port_slow.lib: $(1)/inputs.sha
+	grep -v '^set_driving_cell' $(3) > $(1)/scoter_port_views.sdc
 	for corner in SS TT FF; do \
-	  spef=$$($(call port_parasitics,$$corner)) || exit 1; \
-	  $(port_env) FLOW_CLOCK_TREE=1 FLOW_SDC=$(PORT_SIGNOFF_VIEWS)/scoter_port_views.sdc FLOW_CORNER=$$corner \
-	    FLOW_INPUT=$(PORT_FINAL)/scoter_port.odb FLOW_PARASITICS=$$spef FLOW_VIEWS=$(PORT_SIGNOFF_VIEWS) \
-	    $(call port_layout,$(PORT_FLOW)/signoff_views.tcl,$(PORT_BUILD)/logs/7_signoff_views_$$corner.log) || exit 1; \
+	  spef=$$$$(python3 flow/checks/parasitics.py --signoff-only --def $(2)/scoter_port.def --runs '$$(PORT_SIGNOFF_RUNS)' \
+	    --netlist $(2)/scoter_port.v --spef $(2)/scoter_port.spef --corners $$$$corner) || exit 1; \
+	  $$(port_env) FLOW_CLOCK_TREE=1 FLOW_SDC=$(1)/scoter_port_views.sdc FLOW_CORNER=$$$$corner \
+	    FLOW_INPUT=$(2)/scoter_port.odb FLOW_PARASITICS=$$$$spef FLOW_VIEWS=$(1) \
+	    $$(call port_layout,$$(PORT_FLOW)/signoff_views.tcl,$(4)/7_signoff_views_$$$$corner.log) || exit 1; \
 	done
-$(PORT_SIGNOFF_VIEWS)/scoter_port_typical.lib $(PORT_SIGNOFF_VIEWS)/scoter_port_fast.lib: $(PORT_SIGNOFF_VIEWS)/scoter_port_slow.lib ;
+$(1)/scoter_port_typical.lib $(1)/scoter_port_fast.lib: $(1)/scoter_port_slow.lib ;
+endef
+
+PORT_SIGNOFF_VIEWS := $(PORT_BUILD)/signoff_views
+$(eval $(call port_signoff_views,$(PORT_SIGNOFF_VIEWS),$(PORT_FINAL),$(PORT_SDC),$(PORT_BUILD)/logs))
 port-signoff-views: $(PORT_SIGNOFF_VIEWS)/scoter_port_slow.lib
 .PHONY: port-signoff-views
 
