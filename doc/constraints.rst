@@ -209,11 +209,22 @@ the constraints allow 140 ps. The later stepping tightens the limit to
 exceed the instance count that its ECO may change.
 
 That setting holds through placement, the clock tree and the global route.
-The repair on extracted wires after the detailed route aims at 125 ps
-instead: at 100 ps each of its rounds buffered about 100 nets of the
-partition, lost 20 to 80 ps of setup and was undone, which left 42 pins
-over the sign-off limit (run 007a). The pins that end between 100 and
-125 ps are the B0 ECO's, and the ECO estimate counts them. During that
+In the partition the repair on extracted wires after the detailed route
+aims at 125 ps instead: at 100 ps each of its rounds buffered about 100
+nets, lost 20 to 80 ps of setup and was undone, which left 42 pins over
+the sign-off limit (run 007a). The pins that end between 100 and 125 ps
+are the B0 ECO's, and the ECO estimate counts them.
+
+At the top that repair brings slew down in three steps, 130, 115 and
+100 ps, because aimed at 100 ps at once it put 4,400 repeaters on about
+5,000 pins, its short reroute could not close them, and it took the round
+back (run 018). Its setup aim is 15 ps, for the longest lanes, which
+sign-off's extraction read about 19 ps slower than the flow's in run 018.
+The stage ``route_eco`` then extracts the routed top whole and repairs
+what is left over 120 ps (sign-off's 140 ps, less the difference between
+the extractions on long wires): drivers grow, repeaters come in a first
+round, sizes mend setup, and the changed nets are routed again in full,
+in three rounds (run 023). During that
 repair the case analysis on ``scan_en`` and ``test_mode`` is lifted, since
 the timer gives a held net no slew and a detoured ``scan_en`` branch
 otherwise reached 148 ps unseen.

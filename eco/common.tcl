@@ -201,3 +201,43 @@ proc buffers_to_ports {} {
   }
   return $moved
 }
+
+# The routed design extracted whole, written to FILE and read at each corner
+proc extract_whole {file corners} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $file
+  foreach corner $corners {
+    read_spef -corner $corner $file
+  }
+}
+
+# One round on the routed design, against the transition limit that is set:
+# drivers to larger sizes, repeaters where REPEATERS is 1, setup by sizes
+# with SETUP_MARGIN (ps), then a detailed route of the nets that changed, on
+# layers BOTTOM to TOP, and the whole extraction again (PREFIX_ROUND.spef).
+# The clock tree is to be under dont_touch.
+proc eco_round {round repeaters setup_margin bottom top prefix route_options corners} {
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach pass {1 2 3} {
+    puts "route eco $round: [stronger_drivers] drivers to a larger size"
+  }
+  if {$repeaters} { repair_design }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $setup_margin -sequence {size}
+  report_eco "round $round, repaired"
+  place_changed_cells $snapshot
+  set nets [changed_nets $snapshot]
+  puts "route eco $round: [llength $nets] nets to route again"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc ${prefix}_drc.rpt -verbose 1 {*}$route_options
+  extract_whole ${prefix}_$round.spef $corners
+  report_eco "round $round, routed"
+  report_changes $snapshot
+}

@@ -85,6 +85,18 @@ if {[info exists ::env(FLOW_ECO_REPAIR)]} {
 }
 report_changes $snapshot
 
+# Last rounds on the whole extraction (eco/common.tcl), since the repair
+# above judges its own quick one: in run 023 it left a repeater's input at
+# 182.7 ps at sign-off, on a wire of 143 um between cells 38 um apart.
+# Repeaters come in the first round only; once routed, one of them took
+# setup to -38.5 ps, which sizes on the real wires mend in the others.
+extract_whole $build/reports/eco_last_before.spef $corners
+report_eco "whole extraction"
+foreach round {1 2 3} {
+  eco_round $round [expr {$round == 1}] 0 $eco_bottom_layer $eco_top_layer $build/reports/eco_last {} $corners
+}
+report_changes $snapshot
+
 # fillers
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect

@@ -81,6 +81,16 @@ if {[info exists ::env(FLOW_ECO_REPAIR)]} {
 }
 report_changes $snapshot
 
+# Last rounds on the whole extraction (eco/common.tcl), as the A0 top's
+# route_eco stage, with repeaters in the first round only and setup aiming
+# at 15 ps for the long lanes that sign-off's extraction reads slower.
+extract_whole $final/eco_last_before.spef {SS FF}
+report_eco "whole extraction"
+foreach round {1 2 3} {
+  eco_round $round [expr {$round == 1}] 15 $eco_bottom_layer $eco_top_layer $final/eco_last $route_options {SS FF}
+}
+report_changes $snapshot
+
 # fillers
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
