@@ -39,14 +39,41 @@ set_dont_touch [clock_cells $clock_nets]
 set route_options {}
 if {[info exists top_route_options]} { set route_options $top_route_options }
 
-# Three rounds, repeaters in the first (eco/common.tcl). Setup keeps the
-# 15 ps margin of the repair on extracted wires. In the first trial the
-# repeaters of round 1 took a lane end from +15.7 to -90.6 ps once routed
-# (a new BUFx3 drove 34 fF at 143 ps), which sizes mended on the real wires
-# in round 2.
+# A repeater whose input is over the aim and which a partition's output
+# drives alone has a driver that cannot grow. It moves onto the pin, and
+# the legalizer puts it in the nearest free site, so the partition's wire
+# becomes short (run 023: 124 um of wire to a repeater 12 um from the pin,
+# 211 ps here and 193 ps at sign-off).
+proc repeaters_to_partition_pins {} {
+  set moved 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+    set box [$driver getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    incr moved
+  }
+  return $moved
+}
+
+# Three rounds, repeaters in the first (eco/common.tcl), after the moves
+# above. Setup aims at 30 ps: sign-off read the worst lanes 19.2 ps (run
+# 018) and 24.3 ps (run 023) slower than this extraction. In the first
+# trial the repeaters of round 1 took a lane end from +15.7 to -90.6 ps
+# once routed (a new BUFx3 drove 34 fF at 143 ps), which sizes mended on
+# the real wires in round 2.
 set start [layout_snapshot]
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "route eco: [repeaters_to_partition_pins] repeaters moved to partition pins"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach round {1 2 3} {
-  eco_round $round [expr {$round == 1}] 15 M2 M7 $out/route_eco $route_options {SS FF}
+  eco_round $round [expr {$round == 1}] 30 M2 M7 $out/route_eco $route_options {SS FF}
 }
 unset_dont_touch [get_nets $clock_nets]
 unset_dont_touch [clock_cells $clock_nets]
