@@ -1,19 +1,34 @@
 name,figure,value
 scoter_port,bench_head_latency_cycles,6
 scoter_port,bench_saturation_throughput,2.932
-scoter_port,cell_area_um2,7196.86
+scoter_port,cell_area_um2,7270.67
 scoter_port,core_area_um2,14052.1
 scoter_port,die_area_um2,14625
 scoter_port,excepted_endpoints,32
 scoter_port,exceptions,8
-scoter_port,hold_slack_ns,0.009333
+scoter_port,hold_slack_ns,0.014643
 scoter_port,max_delays_ns,11.111
 scoter_port,period_ns,1.111
-scoter_port,power_mw,40.0483
-scoter_port,setup_slack_ns,0.032155
+scoter_port,power_mw,42.811
+scoter_port,setup_slack_ns,0.037111
 scoter_port,synth_cells,36148
 scoter_port,timed_endpoints,24982
-scoter_port,wire_length_um,413348
+scoter_port,wire_length_um,415028
+scoter_port_b0,bench_head_latency_cycles,6
+scoter_port_b0,bench_saturation_throughput,2.932
+scoter_port_b0,cell_area_um2,7316.27
+scoter_port_b0,core_area_um2,14052.1
+scoter_port_b0,die_area_um2,14625
+scoter_port_b0,excepted_endpoints,32
+scoter_port_b0,exceptions,8
+scoter_port_b0,hold_slack_ns,0.010423
+scoter_port_b0,max_delays_ns,11.111
+scoter_port_b0,period_ns,1.111
+scoter_port_b0,power_mw,42.9276
+scoter_port_b0,setup_slack_ns,0.015558
+scoter_port_b0,synth_cells,36148
+scoter_port_b0,timed_endpoints,24982
+scoter_port_b0,wire_length_um,413095
 scoter_rtr,bench_head_latency_cycles,6
 scoter_rtr,bench_saturation_throughput,2.932
 scoter_rtr,cell_area_um2,8993.89

@@ -9,9 +9,10 @@ TOP_BUILD ?= build/scoter_rtr
 TOP_FINAL := $(TOP_BUILD)/final
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# Six threads on six fixed cores
-TOP_THREADS ?= 6
-TOP_CPUS ?= 0-5
+# Five threads on five fixed cores: run 023 was laid out so, and a run repeats
+# exactly only at the same count
+TOP_THREADS ?= 5
+TOP_CPUS ?= 0-4
 top_layout = taskset -c $(TOP_CPUS) env $(call run_layout,$(1),$(2))
 top_picture = taskset -c $(TOP_CPUS) $(call picture_run,$(1),$(2))
 $(TOP_BUILD)/%.odb $(TOP_BUILD)/%.png: THREADS = $(TOP_THREADS)
