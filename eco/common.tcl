@@ -237,6 +237,19 @@ proc eco_round {round repeaters setup_margin bottom top prefix route_options cor
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc ${prefix}_drc.rpt -verbose 1 {*}$route_options
+  # A route that leaves markers goes on from its wires in a further call
+  # (the top's B0, run 023: 15 shorts left after 18 passes, which stopped
+  # the extraction).
+  set calls 1
+  while {[file size ${prefix}_drc.rpt] > 0 && $calls < 3} {
+    incr calls
+    puts "route eco $round: markers left, route call $calls"
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -output_drc ${prefix}_drc.rpt -verbose 1 {*}$route_options
+  }
+  if {[file size ${prefix}_drc.rpt] > 0} {
+    error "route eco $round: the route left markers, see ${prefix}_drc.rpt"
+  }
   extract_whole ${prefix}_$round.spef $corners
   report_eco "round $round, routed"
   report_changes $snapshot
