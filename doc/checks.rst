@@ -95,6 +95,14 @@ recovery (run 012).
      - a larger share, or a level with no clock tree; ``hold_bad.def``
        (13.2%)
      - pass, partition 4.14% (3,636 buffers), top 1.12% (1,301)
+   * - power sources
+     - ``build/scoter_rtr/power_sources.toml``, which the top's grid stage
+       writes, and ``signoff/scoter_rtr.toml``
+     - every ``sources`` line of the one stands unchanged in the other
+     - a line that differs, is missing or is extra;
+       ``power_sources_stale.toml`` (a point of an older outline)
+     - pass (run 023); the copy of runs 009 to 017 had stopped the IR
+       check of run 023
    * - B0 ECO estimate
      - each level's final DEF and parasitics
      - at most 4% of the instances changed, hold buffers under 8% of the

@@ -29,7 +29,7 @@ TOP_LAYOUT_NETLIST := $(if $(TOP_LAYOUT),$(CHECKS)/flat/scoter_rtr_$(TOP_STAGE).
 TOP_SPEF := $(if $(filter final,$(TOP_STAGE)),$(wildcard $(TOP_BUILD_DIR)/final/scoter_rtr.spef))
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-CHECK_TARGETS := checks-scan checks-x checks-floorplan checks-cells checks-flat checks-eco
+CHECK_TARGETS := checks-scan checks-x checks-floorplan checks-cells checks-power checks-flat checks-eco
 .PHONY: checks checks-cases $(CHECK_TARGETS)
 
 # Every check runs, and the target fails if any of them failed.
@@ -71,6 +71,10 @@ checks-floorplan:
 	python3 $(CHECK_FLOW)/utilization.py --netlist $(PORT_SYNTH_NETLIST) --def build/scoter_port/2_1_floorplan.def || status=1; \
 	python3 $(CHECK_FLOW)/channels.py --def $(TOP_BUILD_DIR)/floorplan.def --lef build/scoter_port/views/scoter_port.lef || status=1; \
 	exit $$status
+
+# the top's sign-off configuration carries the power sources of the grid as built
+checks-power:
+	python3 $(CHECK_FLOW)/power_sources.py --written $(TOP_BUILD_DIR)/power_sources.toml --config signoff/scoter_rtr.toml
 
 # SLVT share and hold buffers per level
 checks-cells:
@@ -149,4 +153,6 @@ checks-cases: $(CHECKS)/cells.v
 	  --top-netlist $(TOP_LAYOUT_NETLIST) --top-stage synth --mode func=constraints/scoter_rtr.sdc \
 	  --timer "$(CHECK_TIMER)" --work $(CHECKS)/cases/flat
 	! python3 $(CHECK_FLOW)/liberty_compare.py --received $(CHECK_CASES)/liberty_received.lib --rebuilt $(CHECK_CASES)/liberty_rebuilt_bad.lib
+	python3 $(CHECK_FLOW)/power_sources.py --written $(CHECK_CASES)/power_sources_written.toml --config $(CHECK_CASES)/power_sources_written.toml
+	! python3 $(CHECK_FLOW)/power_sources.py --written $(CHECK_CASES)/power_sources_written.toml --config $(CHECK_CASES)/power_sources_stale.toml
 	@echo "checks-cases: every check failed on its bad case"
