@@ -87,3 +87,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 018e,scoter_rtr,routed (laid out on views of sign-off's extraction; 747 pins over 140 ps),-1.6,,10.2,4102,0,,018-lane-pin-plan.rst
 018,scoter_port,routed (whole sign-off with --record: PASS),32.2,,9.3,,0,7197,018-lane-pin-plan.rst
 018,scoter_rtr,routed (trial g; 349 pins over 140 ps in the flow),6.1,,10.1,4727,0,96676,018-lane-pin-plan.rst
+023,scoter_port,routed (tree cells at most 60 um apart; whole sign-off with --record: PASS),37.1,,14.6,,0,7271,023-top-slew-steps.rst
+023j,scoter_rtr,global route (slew repaired on global routes; stopped),-108.6,,,70714,,,023-top-slew-steps.rst
+023m,scoter_rtr,routed (repair on extracted wires in three slew steps; 33 pins over 140 ps on the whole extraction),15.7,,10.1,4379,0,,023-top-slew-steps.rst
+023,scoter_rtr,routed (trial m with route_eco; sign-off setup +0.5 ps at SS),28.7,,10.1,4379,0,96964,023-top-slew-steps.rst
