@@ -255,3 +255,134 @@ rows that these had left::
 Setup at SS is met by 0.5 ps, 28.2 ps below the flow's reading: the gap
 between the extractions on the lanes grew with each run (19.2, 24.3,
 28.2 ps), and stays the main risk of this layout.
+
+The top's whole sign-off
+========================
+
+``taskset -c 0-10 signoff run signoff/scoter_rtr.toml -j 8 --record`` at
+commit 137092f, on that layout, in 6,777 s, alone on cores 0-10 but for the B0 and IR
+runs below on cores 11-14. It wrote the top's figures into
+``runs/signoff.csv`` (setup +0.5 ps at SS, hold +11.9 ps at FF, 310.0 mW,
+29,984 synthesized cells)::
+
+    PASS  electrical   13 of 13 items passed, 1994 s
+    PASS  slack        36 of 36 items passed, 1999 s
+    PASS  drc          3 of 3 items passed, 3186 s
+    PASS  clocks       16 of 16 items passed, 6388 s
+    PASS  routing      6 of 6 items passed, 6758 s
+    SIGNOFF FAIL scoter_rtr (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but IR passed: among them LVS, grid, power, gate-level runs,
+mutants, equivalence, crossings, clocks and routing.
+
+Its IR check stopped at once::
+
+    ERROR ir           0 of 2 items passed, 2691 s
+            error drop/VDD: power.sources: ['M9', 61.0, 472.5] lies on no wire of VDD
+
+The configuration still gave the bump sources of the 491.940 um die of
+runs 009 to 017, with points up to y = 478.5 um, outside today's
+471.690 um die, although the grid stage writes the sources of the die as
+built (``build/scoter_rtr/power_sources.toml``). The configuration now
+carries the written ones (commit a1882ad), and the own check
+``checks-power`` holds the two equal (commit 1524223). The IR check alone
+on the same layout (``taskset -c 11-14 signoff run signoff/scoter_rtr.toml
+--only ir --out build/signoff/scoter_rtr_ir -j 4``, 1,328 s)::
+
+    OPEN  ir           1 of 2 items passed, 1328 s
+            fail drop/VSS: 1.8513 % (at most 1.5), 13 mV at load_slew23752 (213.03, 38.34)
+
+VDD drops 8.4 mV (1.2%). On VSS only 46 cell pins stand over 1.5%, all in
+one spot of the lowest row of the channel between the columns (x 212.8 to
+217.6 um, y 38.3 to 38.9 um), just below S and E; the rail under the
+notch that failed in run 017 (3.27%) no longer shows. The grid at that
+spot has not been read yet.
+
+Flat timing
+===========
+
+``make checks-flat`` with both levels' sign-off extraction of run 023
+(the top's from ``build/signoff/scoter_rtr_par``, a run of the parasitics
+check alone on the same layout)::
+
+    mode   corner  flat setup   flat hold  partition setup   partition hold   top setup    top hold
+    func   SS          1.1 ps     26.7 ps          37.1 ps          29.6 ps        none        none
+    func   FF        211.6 ps      4.9 ps         100.4 ps          14.6 ps        none        none
+    shift  SS       7119.9 ps     26.7 ps        7184.3 ps          29.6 ps        none        none
+    shift  FF       7461.0 ps      4.9 ps        7503.3 ps          14.6 ps        none        none
+    flat timing: PASS
+
+The worst flat setup end is the lane from N to E that also binds the top
+at sign-off (+1.1 ps flat, +0.5 ps through the views), and the worst hold
+end an LLC input at FF (+4.9 ps).
+
+The top's B0
+============
+
+``make -o build/scoter_rtr/final/scoter_rtr.odb -o
+build/scoter_port/b0/scoter_port.odb top-b0-gds top-b0-views
+ECO_TOP_PARASITICS=build/signoff/scoter_rtr_par/parasitics TOP_CPUS=11-14
+TOP_THREADS=4`` on run 023's A0 and the partition's B0 views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top B0 ECO
+     - setup at SS
+     - hold at FF
+     - pins over 100 ps
+     - cells changed
+   * - A0, by the ECO's reading
+     - -67.1 ps
+     - +5.1 ps
+     - 903
+     -
+   * - sizes (four passes) and setup by sizes
+     - -0.2 ps
+     - +5.1 ps
+     - 96
+     - 819 resized
+   * - routed, then the repair on extracted wires (three rounds, all
+       taken back)
+     - +3.4 ps (whole extraction)
+     - +5.4 ps
+     - 433 (whole extraction)
+     -
+   * - round 1 on the whole extraction, routed
+     - -73.7 ps
+     - +5.4 ps
+     - 188
+     - 119 added, 394 resized, 105 moved
+   * - round 2, sized
+     - +15.1 ps
+     - +5.4 ps
+     - 58
+     - 468 nets to route again
+
+The detailed route of round 2 left 15 markers after 18 passes in the
+first try, and 13 after three calls in the second (commit a31a60c lets a
+round call the router again and stops it if markers remain), so no B0
+database of the top was written. By the end of round 1 at most 1,437 of
+78,785 instances had changed (1.8%). The ECO read A0's setup at -67.1 ps
+against the B0 partition's layout views, where sign-off read +0.5 ps on
+the A0 views; the paths behind that difference have not been read.
+
+The partition's B0, run again
+=============================
+
+With its two stale pending rows removed, ``taskset -c 4-10 signoff run
+signoff/scoter_port_b0.toml -j 6 --record`` at commit 7b8628c, on the
+same B0 layout, in 2,121 s::
+
+    SIGNOFF PASS scoter_port_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+What stays open
+===============
+
+* The top's VSS drop (1.85% in one spot at the foot of the channel
+  between the columns); a whole top sign-off with the corrected power
+  sources has not been run, so the top is not signed off.
+* The top's B0: its rounds on the whole extraction could not route in
+  the crowded channels.
+* Setup at the top is met by 0.5 ps at sign-off, and the gap between the
+  flow's extraction and sign-off's on the lanes has grown with each run.
