@@ -222,9 +222,11 @@ back (run 018). Its setup aim is 15 ps, for the longest lanes, which
 sign-off's extraction read about 19 ps slower than the flow's in run 018.
 The stage ``route_eco`` then extracts the routed top whole and repairs
 what is left over 120 ps (sign-off's 140 ps, less the difference between
-the extractions on long wires): drivers grow, repeaters come in a first
-round, sizes mend setup, and the changed nets are routed again in full,
-in three rounds (run 023). During that
+the extractions on long wires): a repeater that a partition's pin drives
+alone moves onto that pin, drivers grow, repeaters come in a first round,
+sizes mend setup toward 30 ps (sign-off read the lanes 19.2 to 28.2 ps
+slower than the flow in runs 018 and 023), and the changed nets are routed
+again in full, in three rounds (run 023). During that
 repair the case analysis on ``scan_en`` and ``test_mode`` is lifted, since
 the timer gives a held net no slew and a detoured ``scan_en`` branch
 otherwise reached 148 ps unseen.
