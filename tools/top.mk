@@ -6,6 +6,10 @@ PICTURE := openroad
 # $(call picture_run,SCRIPT,LOG)
 picture_run = env QT_QPA_PLATFORM=offscreen $(PICTURE) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
+# Sign-off's extractor, for the top's last stages
+EXTRACTOR := openroad
+export FLOW_EXTRACTOR := $(EXTRACTOR) -no_splash -exit
+
 # settings of the layout tool for the top's stages
 TOP_TOOL_SETTINGS := $(TOOLS_DIR)/top_layout.tcl
 export TOP_TOOL_SETTINGS
