@@ -4,6 +4,7 @@ set out $::env(TOP_BUILD)
 set final $out/final
 file mkdir $final
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/signoff_extraction.tcl
 read_db $out/route_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -20,16 +21,12 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 write_db $final/scoter_rtr.odb
-write_def $final/scoter_rtr.def
 write_verilog $final/scoter_rtr.v
 write_sdc $final/scoter_rtr.sdc
 
 # parasitics, one extraction read at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/scoter_rtr.spef
+signoff_extraction $final/scoter_rtr.def $final/scoter_rtr.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $final/scoter_rtr.spef
 }

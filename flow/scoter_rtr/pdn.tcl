@@ -18,6 +18,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # on each of those edges, and its vias took 1,200 of the router's
 # violations (run 009).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 4.5 -snap_to_grid
+
+# The rows in the channel between the columns are 11 um long, and the pitch
+# above gives them one VSS strap, at their right end. The repeaters at the
+# channel's foot then dropped 1.85% on VSS (run 023). One more VSS strap
+# runs just inside the rows' left end, past the tap cells' 2 um halo.
+set left_column [[[ord::get_db_block] findInst u_port_s] getBBox]
+set channel_x [expr {double([$left_column xMax]) / [[ord::get_db_tech] getDbUnitsPerMicron] + 2.3}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset $channel_x -number_of_straps 1 \
+  -nets VSS -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 1.0
 

@@ -13,6 +13,7 @@
 set out $::env(TOP_BUILD)
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../../eco/common.tcl
+source [file dirname [info script]]/../common/signoff_extraction.tcl
 read_db $out/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -24,8 +25,8 @@ foreach settings {FLOW_TOOL_SETTINGS TOP_TOOL_SETTINGS} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Sign-off's extraction reads the long wires of the top about 10% slower
-# than this one (run 018), so the aim is 120 ps against its 140 ps.
+# 120 ps against sign-off's 140 ps, so that fewer pins are left over
+# B0's 100 ps limit
 set aim 120
 
 extract_whole $out/route_eco_before.spef {SS FF}
@@ -63,11 +64,10 @@ proc repeaters_to_partition_pins {} {
 }
 
 # Three rounds, repeaters in the first (eco/common.tcl), after the moves
-# above. Setup aims at 30 ps: sign-off read the worst lanes 19.2 ps (run
-# 018) and 24.3 ps (run 023) slower than this extraction. In the first
-# trial the repeaters of round 1 took a lane end from +15.7 to -90.6 ps
-# once routed (a new BUFx3 drove 34 fF at 143 ps), which sizes mended on
-# the real wires in round 2.
+# above. Setup aims at 30 ps on sign-off's extraction. In the first trial
+# the repeaters of round 1 took a lane end from +15.7 to -90.6 ps once
+# routed (a new BUFx3 drove 34 fF at 143 ps), which sizes mended on the
+# real wires in round 2.
 set start [layout_snapshot]
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "route eco: [repeaters_to_partition_pins] repeaters moved to partition pins"

@@ -77,6 +77,10 @@ $(TOP_BUILD)/groute_congestion.png: $(TOP_BUILD)/picture.sha $(TOP_BUILD)/place.
 	$(call top_picture,$(TOP_FLOW)/picture.tcl,$(TOP_BUILD)/picture.log)
 
 # Stages behind the tree time and repair at the slow and fast corners.
+# The last stages extract as sign-off does, by OpenROAD from the DEF
+EXTRACTION_INPUTS := flow/common/signoff_extraction.tcl flow/common/extract.tcl
+export EXTRACT_LEFS = $(TOP_LEFS)
+
 CORNER_INPUTS := $(TOP_FLOW)/corners.tcl $(PORT_LIB) $(PORT_FAST_LIB) $(TOP_SDC) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS)
 
 $(TOP_BUILD)/cts.sha: $(TOP_FLOW)/cts.tcl $(CORNER_INPUTS) $(TOP_BUILD)/place.odb FORCE
@@ -95,14 +99,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	@grep -E "^global route:|^corner " $(TOP_BUILD)/route.log
 
 # Last slew repair on the routed top's whole extraction
-$(TOP_BUILD)/route_eco.sha: $(TOP_FLOW)/route_eco.tcl eco/common.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
+$(TOP_BUILD)/route_eco.sha: $(TOP_FLOW)/route_eco.tcl eco/common.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco.sha
 	$(call top_layout,$(TOP_FLOW)/route_eco.tcl,$(TOP_BUILD)/route_eco.log)
 	@grep -E "^eco |^route eco" $(TOP_BUILD)/route_eco.log
 
 # The final database, then SLVT cells with slack to spare back to LVT
-$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
+$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
 	$(call top_layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final.log)

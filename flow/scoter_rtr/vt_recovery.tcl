@@ -9,6 +9,7 @@
 set out $::env(TOP_BUILD)
 set final $out/final
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/../common/signoff_extraction.tcl
 read_db $final/scoter_rtr.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -80,10 +81,5 @@ report_corners
 report_tns
 
 write_db $final/scoter_rtr.odb
-write_def $final/scoter_rtr.def
 write_verilog $final/scoter_rtr.v
-
-# The parasitics are extracted again after the database is written, as in
-# the final stage, so that they are seen to belong to this layout.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/scoter_rtr.spef
+signoff_extraction $final/scoter_rtr.def $final/scoter_rtr.spef
