@@ -212,6 +212,21 @@ proc extract_whole {file corners} {
   }
 }
 
+# signal nets named at the router's markers, clock nets left out
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set names [regexp -all -inline {net:(\S+)} [read $file]]
+  close $file
+  set nets {}
+  foreach {match name} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || $net in $nets} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
 # One round on the routed design, against the transition limit that is set:
 # drivers to larger sizes, repeaters where REPEATERS is 1, setup by sizes
 # with SETUP_MARGIN (ps), then a detailed route of the nets that changed, on
@@ -239,11 +254,23 @@ proc eco_round {round repeaters setup_margin bottom top prefix route_options cor
     -output_drc ${prefix}_drc.rpt -verbose 1 {*}$route_options
   # A route that leaves markers goes on from its wires in a further call
   # (the top's B0, run 023: 15 shorts left after 18 passes, which stopped
-  # the extraction).
+  # the extraction). From the third call on, the nets at the markers lose
+  # their wires and get new guides first, because in run 023's second
+  # round 13 shorts at the partitions' corners outlasted three calls.
   set calls 1
-  while {[file size ${prefix}_drc.rpt] > 0 && $calls < 3} {
+  while {[file size ${prefix}_drc.rpt] > 0 && $calls < 4} {
     incr calls
-    puts "route eco $round: markers left, route call $calls"
+    if {$calls >= 3} {
+      set nets [marker_nets ${prefix}_drc.rpt]
+      puts "route eco $round: markers left, [llength $nets] nets at them routed afresh, route call $calls"
+      global_route -start_incremental
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      global_route -end_incremental
+    } else {
+      puts "route eco $round: markers left, route call $calls"
+    }
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
       -output_drc ${prefix}_drc.rpt -verbose 1 {*}$route_options
   }
