@@ -71,8 +71,10 @@ port-b0-signoff-views: $(ECO_PORT_SIGNOFF_VIEWS)/scoter_port_slow.lib
 
 # The top's B0 reads the partition's B0 views and GDS. Its folder is laid
 # out as the top's own build, so that the views step serves it as it is.
+# The A0 top's final SPEF is sign-off's extraction of its DEF
+# (flow/common/signoff_extraction.tcl), so the ECO starts from it.
 ECO_TOP_START ?= $(TOP_FINAL)/scoter_rtr.odb
-ECO_TOP_PARASITICS ?= build/signoff/scoter_rtr/parasitics
+ECO_TOP_PARASITICS ?= $(TOP_FINAL)/scoter_rtr.spef
 ECO_TOP := $(TOP_BUILD)/b0
 ECO_TOP_FINAL := $(ECO_TOP)/final
 ECO_TOP_SDC := constraints/scoter_rtr_b0.sdc
@@ -80,16 +82,14 @@ ECO_PORT_LEF := $(ECO_PORT_VIEWS)/scoter_port.lef
 ECO_PORT_LIB := $(ECO_PORT_VIEWS)/scoter_port_slow.lib
 ECO_PORT_FAST_LIB := $(ECO_PORT_VIEWS)/scoter_port_fast.lib
 ECO_PORT_GDS := $(ECO_PORT)/scoter_port.gds
-eco_top_env = PORT_LEF=$(ECO_PORT_LEF) PORT_LIB=$(ECO_PORT_LIB) PORT_FAST_LIB=$(ECO_PORT_FAST_LIB) TOP_SDC=$(ECO_TOP_SDC)
+eco_top_env = PORT_LEF=$(ECO_PORT_LEF) PORT_LIB=$(ECO_PORT_LIB) PORT_FAST_LIB=$(ECO_PORT_FAST_LIB) TOP_SDC=$(ECO_TOP_SDC) \
+	EXTRACT_LEFS="$(ECO_TOP_LEFS)"
 
-$(ECO_TOP_PARASITICS)/SS.spef: | $(ECO_TOP_START)
-	signoff run signoff/scoter_rtr.toml --only parasitics -j $(SIGNOFF_CORES) --out $(dir $(@D))
-
-$(ECO_TOP)/inputs.sha: $(ECO_TOP_START) $(ECO_TOP_PARASITICS)/SS.spef $(ECO_TOP_SDC) $(ECO_PORT_LEF) eco/common.tcl \
-		eco/scoter_rtr/eco.tcl $(TOP_FLOW)/corners.tcl $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS) $(ECO_REPAIR) FORCE
+$(ECO_TOP)/inputs.sha: $(ECO_TOP_START) $(ECO_TOP_PARASITICS) $(ECO_TOP_SDC) $(ECO_PORT_LEF) eco/common.tcl \
+		eco/scoter_rtr/eco.tcl $(TOP_FLOW)/corners.tcl $(EXTRACTION_INPUTS) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS) \
+		$(ECO_REPAIR) FORCE
 	$(hash_inputs)
 $(ECO_TOP_FINAL)/scoter_rtr.odb: $(ECO_TOP)/inputs.sha
-	python3 eco/same_layout.py --def $(ECO_TOP_START:.odb=.def) --report $(dir $(ECO_TOP_PARASITICS))report.json
 	$(eco_top_env) FLOW_ROOT=$(CURDIR) ECO_START=$(ECO_TOP_START) ECO_PARASITICS=$(ECO_TOP_PARASITICS) \
 	  ECO_FINAL=$(ECO_TOP_FINAL) FLOW_ECO_REPAIR=$(ECO_REPAIR) $(call top_layout,eco/scoter_rtr/eco.tcl,$(ECO_TOP)/eco.log)
 	@grep -E "^eco (A0|B0|changes)" $(ECO_TOP)/eco.log

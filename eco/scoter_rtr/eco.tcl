@@ -4,6 +4,7 @@ set final $::env(ECO_FINAL)
 file mkdir $final
 source $::env(FLOW_ROOT)/flow/scoter_rtr/corners.tcl
 source $::env(FLOW_ROOT)/eco/common.tcl
+source $::env(FLOW_ROOT)/flow/common/signoff_extraction.tcl
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -19,7 +20,7 @@ set eco_top_layer M7
 
 # sign-off's extraction of A0
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+  read_spef -corner $corner $::env(ECO_PARASITICS)
 }
 
 # The port budgets count from the mean clock arrival on the extracted wires.
@@ -81,13 +82,24 @@ if {[info exists ::env(FLOW_ECO_REPAIR)]} {
 }
 report_changes $snapshot
 
-# Last rounds on the whole extraction (eco/common.tcl), as the A0 top's
-# route_eco stage, with repeaters in the first round only and setup aiming
-# at 15 ps for the long lanes that sign-off's extraction reads slower.
+# Last rounds on sign-off's extraction, as the A0 top's route_eco stage,
+# with repeaters in the first round only and setup aiming at 15 ps. A
+# round's reroute leaves new pins over the limit on the nets that it
+# routes again (run 023's trial: 29 before the first route, 161 after it,
+# then 112 and 81), so the rounds go on until none is over, five at most.
+# Repeaters in later rounds, and a repair aimed at 90 ps, each made the
+# second round's reroute fail.
+proc pins_over_limit {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $count
+}
 extract_whole $final/eco_last_before.spef {SS FF}
 report_eco "whole extraction"
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
   eco_round $round [expr {$round == 1}] 15 $eco_bottom_layer $eco_top_layer $final/eco_last $route_options {SS FF}
+  if {[pins_over_limit] == 0} break
 }
 report_changes $snapshot
 
@@ -100,13 +112,11 @@ unset_dont_touch [clock_cells $clock_nets]
 
 # B0 database, DEF, netlist and constraints
 write_db $final/scoter_rtr.odb
-write_def $final/scoter_rtr.def
 write_verilog $final/scoter_rtr.v
 write_sdc $final/scoter_rtr.sdc
 
 # parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/scoter_rtr.spef
+signoff_extraction $final/scoter_rtr.def $final/scoter_rtr.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $final/scoter_rtr.spef
 }
