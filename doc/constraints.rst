@@ -221,12 +221,22 @@ At the top that repair brings slew down in three steps, 130, 115 and
 back (run 018). Its setup aim is 15 ps, for the longest lanes, which
 sign-off's extraction read about 19 ps slower than the flow's in run 018.
 The stage ``route_eco`` then extracts the routed top whole and repairs
-what is left over 120 ps (sign-off's 140 ps, less the difference between
-the extractions on long wires): a repeater that a partition's pin drives
-alone moves onto that pin, drivers grow, repeaters come in a first round,
-sizes mend setup toward 30 ps (sign-off read the lanes 19.2 to 28.2 ps
-slower than the flow in runs 018 and 023), and the changed nets are routed
-again in full, in three rounds (run 023). During that
+what is left over 120 ps, so that fewer pins are left over B0's 100 ps: a
+repeater that a partition's pin drives alone moves onto that pin, drivers
+grow, repeaters come in a first round, sizes mend setup toward 30 ps, and
+the changed nets are routed again in full, in three rounds (run 023).
+
+From ``route_eco`` on, the top is extracted as sign-off extracts it. The
+layout tool's own extraction read the lanes 19.2 to 28.2 ps faster than
+sign-off in runs 018 and 023, and one lane from N to E 40 ps faster. Both
+extractions give the same resistance and capacitance in total, but
+sign-off's extractor keeps a long straight wire as one resistor with its
+coupling at the far end, and the layout tool's splits it into pieces of
+about 50 ohms. The flow therefore writes the routed DEF and has OpenROAD's
+extractor, which sign-off runs, extract it with the cut resistances of the
+platform's RC settings. On run 023's layout the SPEF so made equalled
+sign-off's byte for byte, and the final stage and the threshold recovery
+time on it too (run 024). During that
 repair the case analysis on ``scan_en`` and ``test_mode`` is lifted, since
 the timer gives a held net no slew and a detoured ``scan_en`` branch
 otherwise reached 148 ps unseen.
