@@ -75,6 +75,76 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 foreach round {1 2 3} {
   eco_round $round [expr {$round == 1}] 30 M2 M7 $out/route_eco $route_options {SS FF}
 }
+
+# Repeaters on detours
+# A net whose straight line crosses a partition is routed round it, and
+# the repair places its repeaters by the straight line. In run 024 two such
+# nets between the knee band and the channel below W ran 173 and 209 um
+# for 85 um between their pins, at 166 and 210 ps from a BUFx24, and three
+# more rounds changed nothing. A pin still over sign-off's 140 ps gets a
+# repeater at the edge of the partition that its net goes round, nearest
+# to the middle of the straight line and inside the routed wire's box.
+proc repeaters_on_detours {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap [expr {round(2.3 * $dbu)}]
+  set added 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set load [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getWire] eq "NULL"} continue
+    set wire [[$net getWire] getBBox]
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    set mx [expr {($x0 + $x1) / 2}]
+    set my [expr {($y0 + $y1) / 2}]
+    set best ""
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$mx <= [$box xMin] || $mx >= [$box xMax] || $my <= [$box yMin] || $my >= [$box yMax]} continue
+      foreach point [list [list [expr {[$box xMin] - $gap}] $my] [list [expr {[$box xMax] + $gap}] $my] \
+          [list $mx [expr {[$box yMin] - $gap}]] [list $mx [expr {[$box yMax] + $gap}]]] {
+        lassign $point x y
+        if {$x < [$wire xMin] || $x > [$wire xMax] || $y < [$wire yMin] || $y > [$wire yMax]} continue
+        set distance [expr {abs($x - $mx) + abs($y - $my)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y] }
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best distance x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name detour
+    incr added
+  }
+  return $added
+}
+
+set_max_transition 140 [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set over [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$over > 0} {
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "route eco: [repeaters_on_detours] repeaters on detours"
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  place_changed_cells $snapshot
+  foreach net [changed_nets $snapshot] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $out/route_eco_drc.rpt -verbose 1 {*}$route_options
+  if {[file size $out/route_eco_drc.rpt] > 0} {
+    error "route eco: the route of the detour repeaters left markers"
+  }
+  extract_whole $out/route_eco_detours.spef {SS FF}
+}
 unset_dont_touch [get_nets $clock_nets]
 unset_dont_touch [clock_cells $clock_nets]
 
