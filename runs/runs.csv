@@ -91,3 +91,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 023j,scoter_rtr,global route (slew repaired on global routes; stopped),-108.6,,,70714,,,023-top-slew-steps.rst
 023m,scoter_rtr,routed (repair on extracted wires in three slew steps; 33 pins over 140 ps on the whole extraction),15.7,,10.1,4379,0,,023-top-slew-steps.rst
 023,scoter_rtr,routed (trial m with route_eco; sign-off setup +0.5 ps at SS),28.7,,10.1,4379,0,96964,023-top-slew-steps.rst
+024a,scoter_rtr,routed (second VSS strap in the channel; last stages on sign-off's extraction; two pins over 140 ps on detours round W),25.7,,9.0,6240,0,,024-top-extraction.rst
+024,scoter_rtr,routed (024a with repeaters on detours; whole sign-off: hold at FF -5.5 ps),25.7,0,9.0,6240,0,96878,024-top-extraction.rst
+024t1,scoter_rtr B0,B0 trial on run 023 (three rounds on sign-off's extraction; 81 pins over 100 ps),7.4,,5.1,,0,,024-top-extraction.rst
+024t2,scoter_rtr B0,B0 trial on run 023 (repair at 90 ps; stopped on router markers in round 2),,,,,4,,024-top-extraction.rst
+024b0,scoter_rtr B0,B0 on run 024 (five rounds; 90 pins over 100 ps; 4.45% changed),14.1,,5.1,,0,,024-top-extraction.rst

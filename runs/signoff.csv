@@ -31,16 +31,16 @@ scoter_port_b0,timed_endpoints,24982
 scoter_port_b0,wire_length_um,413095
 scoter_rtr,bench_head_latency_cycles,6
 scoter_rtr,bench_saturation_throughput,2.932
-scoter_rtr,cell_area_um2,8896.03
+scoter_rtr,cell_area_um2,8810.02
 scoter_rtr,core_area_um2,205884
 scoter_rtr,die_area_um2,205884
 scoter_rtr,excepted_endpoints,2128
 scoter_rtr,exceptions,16
-scoter_rtr,hold_slack_ns,0.011883
+scoter_rtr,hold_slack_ns,-0.00554
 scoter_rtr,max_delays_ns,11.111
 scoter_rtr,period_ns,1.111
-scoter_rtr,power_mw,310.009
-scoter_rtr,setup_slack_ns,0.000457
+scoter_rtr,power_mw,309.44
+scoter_rtr,setup_slack_ns,0.030062
 scoter_rtr,synth_cells,29984
 scoter_rtr,timed_endpoints,37770
-scoter_rtr,wire_length_um,2.46965e+06
+scoter_rtr,wire_length_um,2.47269e+06
