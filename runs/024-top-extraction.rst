@@ -203,9 +203,12 @@ of this record on cores 0 to 2::
     PASS  grid         7 of 7 items passed, 4777 s
     PASS  clocks       16 of 16 items passed, 6903 s
 
-The IR analysis of the run read VDD at 1.40% and VSS at 1.56% (its
-``ir/VSS.log``), the same as on 024a. The routing and antenna checks and
-the run's last line had not come in when this record was committed.
+    OPEN  ir           1 of 2 items passed, 7282 s
+          fail drop/VSS: 1.5576 % (at most 1.5), 10.9 mV at input950 (20.466, 471.42)
+    PASS  routing      6 of 6 items passed, 7716 s
+    SIGNOFF FAIL scoter_rtr (not signed off): 27 passed; failed: slack; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 7,739 s. VDD read 1.40%, the same as on 024a.
 
 Setup at SS, transition, DRC, LVS, the grid, clocks and the function and
 gate-level checks pass. Hold at FF misses by 5.5 ps on 219 of 17,043
