@@ -244,9 +244,12 @@ instances. The hold buffers are counted in the B0 DEF as in the hold
 buffer check, those of A0 included, because the limit holds for the
 stepping as a whole.
 
-The ECO also checks its own input. It starts only if the report of the
-sign-off run whose parasitics it reads shows the hash of the A0 DEF that it
-starts from (``eco/same_layout.py``, bad case ``eco_other_layout.json``).
+The partition's ECO also checks its own input. It starts only if the
+report of the sign-off run whose parasitics it reads shows the hash of the
+A0 DEF that it starts from (``eco/same_layout.py``, bad case
+``eco_other_layout.json``). The top's ECO reads the SPEF that the A0 top's
+final stage extracts from its own DEF with sign-off's extractor, so it
+needs no such check.
 
 Flat timing
 ===========
