@@ -2,10 +2,15 @@
 
 # Case analysis holds scan_en and test_mode, and the timer gives a held net
 # no slew, so the transition limit is counted with it lifted.
-proc report_eco {stage} {
+proc pins_over_limit {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  set slew [sta::max_slew_violation_count]
+  set count [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $count
+}
+
+proc report_eco {stage} {
+  set slew [pins_over_limit]
   foreach scene {SS FF} {
     puts [format "eco %s, %s: setup %.1f ps, hold %.1f ps" $stage $scene \
       [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
@@ -202,9 +207,16 @@ proc buffers_to_ports {} {
   return $moved
 }
 
-# The routed design extracted whole, written to FILE and read at each corner
+# The routed design extracted whole, written to FILE and read at each
+# corner. A stage that sources flow/common/signoff_extraction.tcl extracts
+# as sign-off does and reads its constraints again.
 proc extract_whole {file corners} {
   global platform
+  if {[llength [info procs signoff_extraction]]} {
+    signoff_extraction [file rootname $file].def $file
+    read_parasitics $file $corners
+    return
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $file
   foreach corner $corners {
@@ -227,25 +239,13 @@ proc marker_nets {report} {
   return $nets
 }
 
-# One round on the routed design, against the transition limit that is set:
-# drivers to larger sizes, repeaters where REPEATERS is 1, setup by sizes
-# with SETUP_MARGIN (ps), then a detailed route of the nets that changed, on
-# layers BOTTOM to TOP, and the whole extraction again (PREFIX_ROUND.spef).
-# The clock tree is to be under dont_touch.
-proc eco_round {round repeaters setup_margin bottom top prefix route_options corners} {
-  set snapshot [layout_snapshot]
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  foreach pass {1 2 3} {
-    puts "route eco $round: [stronger_drivers] drivers to a larger size"
-  }
-  if {$repeaters} { repair_design }
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin $setup_margin -sequence {size}
-  report_eco "round $round, repaired"
+# The cells that changed since SNAPSHOT placed, the nets whose pins changed
+# routed again on layers BOTTOM to TOP, and the whole extraction read
+# (PREFIX_STEP.spef). Global routing is in its incremental mode.
+proc route_changes {snapshot step bottom top prefix route_options corners} {
   place_changed_cells $snapshot
   set nets [changed_nets $snapshot]
-  puts "route eco $round: [llength $nets] nets to route again"
+  puts "route eco $step: [llength $nets] nets to route again"
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -262,22 +262,40 @@ proc eco_round {round repeaters setup_margin bottom top prefix route_options cor
     incr calls
     if {$calls >= 3} {
       set nets [marker_nets ${prefix}_drc.rpt]
-      puts "route eco $round: markers left, [llength $nets] nets at them routed afresh, route call $calls"
+      puts "route eco $step: markers left, [llength $nets] nets at them routed afresh, route call $calls"
       global_route -start_incremental
       foreach net $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
       }
       global_route -end_incremental
     } else {
-      puts "route eco $round: markers left, route call $calls"
+      puts "route eco $step: markers left, route call $calls"
     }
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
       -output_drc ${prefix}_drc.rpt -verbose 1 {*}$route_options
   }
   if {[file size ${prefix}_drc.rpt] > 0} {
-    error "route eco $round: the route left markers, see ${prefix}_drc.rpt"
+    error "route eco $step: the route left markers, see ${prefix}_drc.rpt"
   }
-  extract_whole ${prefix}_$round.spef $corners
+  extract_whole ${prefix}_$step.spef $corners
+}
+
+# One round on the routed design, against the transition limit that is set:
+# drivers to larger sizes, repeaters where REPEATERS is 1, setup by sizes
+# with SETUP_MARGIN (ps), then route_changes. The clock tree is to be under
+# dont_touch.
+proc eco_round {round repeaters setup_margin bottom top prefix route_options corners} {
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach pass {1 2 3} {
+    puts "route eco $round: [stronger_drivers] drivers to a larger size"
+  }
+  if {$repeaters} { repair_design }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin $setup_margin -sequence {size}
+  report_eco "round $round, repaired"
+  route_changes $snapshot $round $bottom $top $prefix $route_options $corners
   report_eco "round $round, routed"
   report_changes $snapshot
 }

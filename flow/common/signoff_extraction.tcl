@@ -29,10 +29,17 @@ proc signoff_extraction {def spef} {
   }
 }
 
-# The whole extraction of eco/common.tcl, made by sign-off's extractor
-proc extract_whole {file corners} {
-  signoff_extraction [file rootname $file].def $file
+# The port budgets count from the register at the mean clock arrival, which
+# the constraints pick when they are read, and sign-off reads them on the
+# extracted wires. So they are read again after the parasitics, and a
+# stage's own transition aim (transition_aim) is set again after them.
+proc read_parasitics {spef corners} {
   foreach corner $corners {
-    read_spef -corner $corner $file
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  if {[info exists ::transition_aim]} {
+    set_max_transition $::transition_aim [current_design]
   }
 }

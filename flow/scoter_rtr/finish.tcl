@@ -27,9 +27,7 @@ write_sdc $final/scoter_rtr.sdc
 
 # parasitics, one extraction read at both corners
 signoff_extraction $final/scoter_rtr.def $final/scoter_rtr.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $final/scoter_rtr.spef
-}
+read_parasitics $final/scoter_rtr.spef {SS FF}
 
 # report
 set_max_transition 100 [current_design]

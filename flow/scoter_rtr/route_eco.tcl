@@ -27,11 +27,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # 120 ps against sign-off's 140 ps, so that fewer pins are left over
 # B0's 100 ps limit
-set aim 120
+set ::transition_aim 120
 
 extract_whole $out/route_eco_before.spef {SS FF}
-set_max_transition $aim [current_design]
-report_eco "route, aim $aim ps"
+set_max_transition $::transition_aim [current_design]
+report_eco "route, aim $::transition_aim ps"
 
 # The clock tree stays as it is.
 set clock_nets [clock_nets]
@@ -123,27 +123,29 @@ proc repeaters_on_detours {} {
   return $added
 }
 
-set_max_transition 140 [current_design]
-unset_case_analysis [get_ports {scan_en test_mode}]
-set over [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-if {$over > 0} {
+set ::transition_aim 140
+set_max_transition $::transition_aim [current_design]
+if {[pins_over_limit] > 0} {
   set snapshot [layout_snapshot]
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en test_mode}]
   puts "route eco: [repeaters_on_detours] repeaters on detours"
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  place_changed_cells $snapshot
-  foreach net [changed_nets $snapshot] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $out/route_eco_drc.rpt -verbose 1 {*}$route_options
-  if {[file size $out/route_eco_drc.rpt] > 0} {
-    error "route eco: the route of the detour repeaters left markers"
-  }
-  extract_whole $out/route_eco_detours.spef {SS FF}
+  route_changes $snapshot detours M2 M7 $out/route_eco $route_options {SS FF}
+}
+
+# hold
+# The constraints are read again on each extraction, so the input budgets
+# count from the mean clock arrival on the extracted wires here, as at
+# sign-off, and the link inputs' hold at FF shows as it will be judged.
+# The repair keeps the margin of the tree stage.
+if {[sta::worst_slack -min] < 10} {
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 10
+  report_eco "hold, repaired"
+  route_changes $snapshot hold M2 M7 $out/route_eco $route_options {SS FF}
+  report_eco "hold, routed"
 }
 unset_dont_touch [get_nets $clock_nets]
 unset_dont_touch [clock_cells $clock_nets]
