@@ -86,7 +86,7 @@ eco_top_env = PORT_LEF=$(ECO_PORT_LEF) PORT_LIB=$(ECO_PORT_LIB) PORT_FAST_LIB=$(
 	EXTRACT_LEFS="$(ECO_TOP_LEFS)"
 
 $(ECO_TOP)/inputs.sha: $(ECO_TOP_START) $(ECO_TOP_PARASITICS) $(ECO_TOP_SDC) $(ECO_PORT_LEF) eco/common.tcl \
-		eco/scoter_rtr/eco.tcl $(TOP_FLOW)/corners.tcl $(EXTRACTION_INPUTS) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS) \
+		eco/scoter_rtr/eco.tcl flow/common/slvt_recovery.tcl $(TOP_FLOW)/corners.tcl $(EXTRACTION_INPUTS) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS) \
 		$(ECO_REPAIR) FORCE
 	$(hash_inputs)
 $(ECO_TOP_FINAL)/scoter_rtr.odb: $(ECO_TOP)/inputs.sha
@@ -128,8 +128,12 @@ b0: port-b0-gds port-b0-views top-b0-gds top-b0-views
 ECO_PORT_A0_DEF ?= $(ECO_PORT_START:.odb=.def)
 ECO_TOP_A0_DEF ?= $(ECO_TOP_START:.odb=.def)
 checks-b0:
+	@status=0; \
 	python3 $(CHECK_FLOW)/eco_changes.py --level scoter_port=$(ECO_PORT_A0_DEF),$(ECO_PORT)/scoter_port.def \
-	  scoter_rtr=$(ECO_TOP_A0_DEF),$(ECO_TOP_FINAL)/scoter_rtr.def
+	  scoter_rtr=$(ECO_TOP_A0_DEF),$(ECO_TOP_FINAL)/scoter_rtr.def || status=1; \
+	python3 $(CHECK_FLOW)/vt_share.py --level scoter_port_b0=$(ECO_PORT)/scoter_port.def \
+	  scoter_rtr_b0=$(ECO_TOP_FINAL)/scoter_rtr.def || status=1; \
+	exit $$status
 
 checks-b0-cases:
 	! python3 $(CHECK_FLOW)/eco_changes.py --level case=$(CHECK_CASES)/eco_a0.def,$(CHECK_CASES)/eco_b0_moved.def

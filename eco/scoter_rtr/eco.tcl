@@ -19,13 +19,7 @@ set eco_bottom_layer M2
 set eco_top_layer M7
 
 # sign-off's extraction of A0
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(ECO_PARASITICS)
-}
-
-# The port budgets count from the mean clock arrival on the extracted wires.
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
+read_parasitics $::env(ECO_PARASITICS) {SS FF}
 report_eco A0
 
 # The clock tree is frozen.
@@ -89,18 +83,19 @@ report_changes $snapshot
 # then 112 and 81), so the rounds go on until none is over, five at most.
 # Repeaters in later rounds, and a repair aimed at 90 ps, each made the
 # second round's reroute fail.
-proc pins_over_limit {} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  set count [sta::max_slew_violation_count]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  return $count
-}
 extract_whole $final/eco_last_before.spef {SS FF}
 report_eco "whole extraction"
 foreach round {1 2 3 4 5} {
   eco_round $round [expr {$round == 1}] 15 $eco_bottom_layer $eco_top_layer $final/eco_last $route_options {SS FF}
   if {[pins_over_limit] == 0} break
 }
+report_changes $snapshot
+
+# Threshold recovery, only past the specification's 25%, since every swap
+# counts as a resized instance
+source $::env(FLOW_ROOT)/flow/common/slvt_recovery.tcl
+slvt_recovery 0.25 15.0
+report_eco "threshold recovery"
 report_changes $snapshot
 
 # fillers
@@ -117,9 +112,7 @@ write_sdc $final/scoter_rtr.sdc
 
 # parasitics
 signoff_extraction $final/scoter_rtr.def $final/scoter_rtr.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $final/scoter_rtr.spef
-}
+read_parasitics $final/scoter_rtr.spef {SS FF}
 
 # report
 report_eco B0

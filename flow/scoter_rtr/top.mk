@@ -106,7 +106,7 @@ $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco.sha
 	@grep -E "^eco |^route eco" $(TOP_BUILD)/route_eco.log
 
 # The final database, then SLVT cells with slack to spare back to LVT
-$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
+$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl flow/common/slvt_recovery.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
 	$(call top_layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final.log)
