@@ -54,15 +54,19 @@ pdngen -ripup
 pdngen
 global_connect
 
-# Bump sites on a 35 um checkerboard, so that the bumps of one rail are about
-# 50 um apart. Each bump feeds the M9 straps of its net under its 16 um pad,
-# and those strap pieces are the block's supply pins and sign-off's sources.
+# Bump sites on a checkerboard spread from edge to edge, 17.5 um in from
+# every edge and at most 35 um apart, so that the bumps of one rail are
+# about 50 um apart and the die's edges are no farther from them than its
+# middle. Each bump feeds the M9 straps of its net that run the whole
+# height of its 16 um pad, and those strap pieces are the block's supply
+# pins and sign-off's sources.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
 set die [$block getDieArea]
 set notch [[lindex [$block getObstructions] 0] getBBox]
-set bump_pitch 35.0
+set bump_pitch [expr {35.0 * $dbu}]
+set margin [expr {17.5 * $dbu}]
 set pad [expr {round(16.0 * $dbu)}]
 
 foreach name {VDD VSS} {
@@ -76,26 +80,34 @@ foreach name {VDD VSS} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] eq $m9} {
-        lappend straps($name) [list [$box xMin] [$box xMax]]
+        lappend straps($name) [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
       }
     }
   }
   set sources($name) {}
 }
 
+set span_x [expr {[$die dx] - 2 * $margin}]
+set span_y [expr {[$die dy] - 2 * $margin}]
+set columns [expr {int(ceil($span_x / $bump_pitch)) + 1}]
+set rows [expr {int(ceil($span_y / $bump_pitch)) + 1}]
+set step_x [expr {$span_x / ($columns - 1)}]
+set step_y [expr {$span_y / ($rows - 1)}]
+puts [format "bump array: %d columns %.3f um apart, %d rows %.3f um apart" \
+  $columns [expr {$step_x / $dbu}] $rows [expr {$step_y / $dbu}]]
 set bumps 0
-for {set i 0} {($i + 0.5) * $bump_pitch * $dbu + $pad / 2 <= [$die xMax]} {incr i} {
-  for {set j 0} {($j + 0.5) * $bump_pitch * $dbu + $pad / 2 <= [$die yMax]} {incr j} {
-    set x [expr {round(($i + 0.5) * $bump_pitch * $dbu)}]
-    set y [expr {round(($j + 0.5) * $bump_pitch * $dbu)}]
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $rows} {incr j} {
+    set x [expr {round([$die xMin] + $margin + $i * $step_x)}]
+    set y [expr {round([$die yMin] + $margin + $j * $step_y)}]
     if {$x + $pad / 2 > [$notch xMin] && $y + $pad / 2 > [$notch yMin]} {
       continue
     }
     set name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-    incr bumps
+    set fed 0
     foreach strap $straps($name) {
-      lassign $strap x0 x1
-      if {$x1 < $x - $pad / 2 || $x0 > $x + $pad / 2} {
+      lassign $strap x0 x1 y0 y1
+      if {$x1 < $x - $pad / 2 || $x0 > $x + $pad / 2 || $y0 > $y - $pad / 2 || $y1 < $y + $pad / 2} {
         continue
       }
       set pin [odb::dbBPin_create $term($name)]
@@ -105,7 +117,9 @@ for {set i 0} {($i + 0.5) * $bump_pitch * $dbu + $pad / 2 <= [$die xMax]} {incr 
       foreach offset {-6.0 0.0 6.0} {
         lappend sources($name) [format {["M9", %.3f, %.3f]} $center [expr {$y / double($dbu) + $offset}]]
       }
+      incr fed
     }
+    if {$fed} { incr bumps }
   }
 }
 puts "bump sites: $bumps"
