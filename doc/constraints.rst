@@ -155,11 +155,11 @@ escapes of S, N and Core add up to about 200 um to the router's port buffer.
      - 781, 251
      - treated as requests and configuration
 
-The lanes show how the shares add up. A lane register in the W partition has
-201 ps to get its data to the pin, the top then has 250 ps to carry it 490 um,
-and the crossbar column in E has the remaining 631 ps to select it and set up
-the output register: 201 + 250 + 631 = 1082 ps, within a picosecond of the
-cycle's 1081 ps.
+The lanes show how the shares add up. A lane register in the E partition has
+201 ps to get its data to the pin, the top then has 400 ps to carry it about
+620 um to N, and the crossbar column in N has the remaining 481 ps to select
+it and set up the output register: 201 + 400 + 481 = 1082 ps, within a
+picosecond of the cycle's 1081 ps.
 
 Partition outputs are loaded with 10 fF, which stands for the pin and about
 50 um of wire to the top's first repeater. The raw ``rrst_n`` reaches only the

@@ -198,7 +198,15 @@ Clocks
      - the AHB slave's hclk side
 
 Every crossing between the two clocks passes a handshake inside the block,
-so the chip needs no relation between them. Both trees are built inside the
+and the handshake's time sets the one relation that the chip must keep:
+rclk must run at least as fast as hclk. A counter access then waits at most
+15 hclk cycles, and at most 13 when it falls in the six cycles after
+``hrst_n`` rises. At the rated clocks it waits at most 9, and at most 11 in
+those six cycles. These counts were taken in a simulation of the AHB slave
+alone over random clock phases, with each synchronizer taking a change up to
+one cycle late. A slower rclk breaks the slave's own check of 16 wait
+cycles, and below about half the hclk rate an answer from before ``hrst_n``
+can be taken for a new request. Both trees are built inside the
 block. The timing views give their insertion delay as minimum and maximum
 clock tree path arcs on the clock pins, as the partition's views show, and
 the top's views are written the same way.
@@ -266,8 +274,13 @@ partners, from the interface document (Scoter-RTR interface, sections
   outputs. That path is bounded to one rclk period from the ``rrst_n`` pin
   to the neighbour's capture, with the 610 ps link budget inside it
   (+2.1 ps at SS, ``rrst_n`` to ``e_in_credit[2]``, run 017).
+* ``rrst_n`` must stay low for at least six rclk cycles while rclk runs.
+  It reaches the logic through two synchronizer stages and two registers,
+  so a shorter pulse opens the raw-reset gates again while the logic still
+  holds its old state, and stale flits and credits reach the partners.
 * The router's logic leaves reset four rclk cycles after ``rrst_n`` rises,
-  and ignores flits on its inputs until then.
+  and ignores flits on its inputs until then (Scoter-RTR interface,
+  "Resets", gives the edges).
 * A sender's credit counts are 0 after reset. From sixteen cycles after its
   internal reset ends, the router returns 40 credits for every VC of each
   input, four a cycle, between the credits of normal traffic.

@@ -245,8 +245,9 @@ Readings of the specification
 Where the documents leave a choice, the testbench takes the narrowest
 reading:
 
-* Order is checked per input VC and output. Packets of one input VC that
-  go to different outputs may leave in either order.
+* Order is checked per input VC and output. The interface also keeps the
+  packets of one input VC in order across outputs, which the scoreboard
+  does not check.
 * ``rrst_n`` is held low for at least 8 cycles, longer than the four-cycle
   reset pipeline, so that the router's registers are cleared before it rises.
 * The router's logic works normally from the fourth rising edge after the
