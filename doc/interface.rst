@@ -123,9 +123,11 @@ A route back to the port of arrival is legal. Flits of one VC that arrive in one
 cycle are ordered by sub-channel, the lower first. The router keeps every
 flit's data, VC number and tail bit. A packet leaves on the VC of the same
 number at its output, in order within that VC, and no flit of another packet
-comes between its flits on that output VC. Packets of different VCs, and flits
-of different VCs, may leave in any order relative to each other, on any
-sub-channels.
+comes between its flits on that output VC. Packets of one input VC leave in
+the order they arrived, also to different outputs: a packet's first flit
+leaves no earlier than the cycle in which the packet before it ends. Packets
+of different VCs, and flits of different VCs, may leave in any order relative
+to each other, on any sub-channels.
 
 Credits
 =======
@@ -148,16 +150,24 @@ Resets
 
 ``rrst_n`` resets the whole mesh together, since flits and credits in flight on
 a link are lost when only one end resets. While ``rrst_n`` is low, every
-``P_out_valid`` and ``P_in_credit`` is forced low at once. The router's rclk
-logic leaves reset four cycles after ``rrst_n`` rises, and flits on ``P_in`` are
-ignored until then; a partner has no credits before the router returns them,
-so none should arrive. After an rclk reset the AHB configuration (weights and
-smoothing shift) is copied again from the hclk registers, and the per-port
-flit counters read 0.
+``P_out_valid`` and ``P_in_credit`` is forced low at once. ``rrst_n`` must stay
+low for at least six rclk cycles while rclk runs.
+
+The logic is in reset from the fifth rclk edge that samples ``rrst_n`` low to
+the fourth that samples it high, and ignores flits sampled then. It takes its
+first flits at the fifth edge that samples ``rrst_n`` high, and its first credit
+is sampled sixteen edges after that. A partner has no credits before the
+router returns them, so no flit should arrive earlier. After an rclk reset the
+AHB configuration (weights and smoothing shift) is copied again from the hclk
+registers, and is in use before the first flit that the router's returned
+credits allow reaches the allocator. STATUS bit 1 reads 1 until then. The
+per-port flit counters read 0.
 
 ``hrst_n`` resets only the AHB slave's hclk side and its registers. Their
 defaults are then sent to the rclk side, and traffic goes on. HREADYOUT is high
-during ``hrst_n``, and a transfer in the first hclk cycle after it is accepted.
+and HRESP is OKAY at every hclk edge that samples ``hrst_n`` low, since both
+outputs also follow ``hrst_n`` without a register. A transfer in the first hclk
+cycle after ``hrst_n`` is accepted.
 
 AHB registers
 =============
@@ -165,7 +175,7 @@ AHB registers
 Only word transfers (HSIZE = 2) at word-aligned addresses are supported; any
 other size, and a misaligned address, ends with an ERROR response. HBURST and HPROT are ignored. An
 address that no register decodes reads 0 and ignores writes, with an OKAY
-response.
+response. Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +199,9 @@ response.
      - STATUS
      - RO
      - 
-     - bit 0: the rclk domain is in reset; bit 1: a configuration transfer to
-       rclk is pending
+     - bit 0: the rclk domain is in reset (it follows the rclk reset from the
+       third hclk cycle after ``hrst_n`` rises, and reads 0 before); bit 1: a
+       configuration transfer to rclk is pending
    * - 0x040 + 4p
      - RX_FLITS[p]
      - RW
@@ -204,12 +215,16 @@ response.
 
 CONFIG and WEIGHT live on hclk and respond without wait states. The new value
 reaches the allocation a few rclk cycles later. The counters live on rclk, so
-an access to one inserts wait states (HREADYOUT low, at most about a dozen
-hclk cycles) while the request crosses to rclk and the answer comes back. The
+an access to one inserts wait states (HREADYOUT low) while the request
+crosses to rclk and the answer comes back. With rclk at least as fast as
+hclk, an access waits at most 15 hclk cycles, and at most 13 when it falls in
+the six cycles after ``hrst_n`` rises (Scoter-RTR integration notes,
+"Clocks"). The
 counters count flits one rclk cycle after they cross the port. For six hclk
 cycles after ``hrst_n`` rises no counter access crosses, so that an answer to
 a request from before the reset is never taken; a transfer in those cycles is
-accepted and waits.
+accepted and waits. A counter write that ``hrst_n`` cuts off may or may not
+take effect.
 
 Where requests meet
 ===================

@@ -52,8 +52,7 @@ module scoter_ahb_hclk
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ = 2'b11;
 
-  // State codes carry HREADYOUT in bit 0 and HRESP in bit 1, so both outputs
-  // come straight from flops.
+  // State codes carry HREADYOUT in bit 0 and HRESP in bit 1.
   typedef enum logic [2:0] {
     IDLE = 3'b001,
     ERROR_FIRST = 3'b010,
@@ -181,8 +180,11 @@ module scoter_ahb_hclk
     end
   end
 
-  assign ahb_hreadyout = state[0];
-  assign ahb_hresp = state[1];
+  // hrst_n may fall between two hclk edges, and the state register only
+  // sees it at the next one, so the outputs also take hrst_n directly:
+  // HREADYOUT high and HRESP OKAY at every edge that samples it low.
+  assign ahb_hreadyout = state[0] || reset;
+  assign ahb_hresp = state[1] && !reset;
 
   // Settling time after hrst_n
   always_ff @(posedge hclk) begin
@@ -318,6 +320,11 @@ module scoter_ahb_hclk
     ahb_hresp && ahb_hreadyout |-> $past(ahb_hresp && !ahb_hreadyout);
   endproperty
 
+  property ready_in_reset;
+    @(posedge hclk)
+    reset |-> ahb_hreadyout && !ahb_hresp;
+  endproperty
+
   property ready_after_reset;
     @(posedge hclk)
     reset |=> ahb_hreadyout && !ahb_hresp;
@@ -346,6 +353,7 @@ module scoter_ahb_hclk
 
   assert property (error_has_two_cycles);
   assert property (error_second_after_first);
+  assert property (ready_in_reset);
   assert property (ready_after_reset);
   assert property (wait_ends);
   assert property (request_held_until_ack);
