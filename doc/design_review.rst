@@ -11,6 +11,9 @@ requirements, the plan and the floorplan document in hand, found L-2 to L-5.
 The lane pin plan of run 018, which swaps payload bits in the copies
 mirrored in x, was reviewed the same way with the requirements, the
 specification and the floorplan document, and that review found L-6 to L-9.
+The rank key's starvation guard (a saturated age ranks first) was reviewed
+the same way with the requirements and the specification, and that review
+found P-1 to P-6.
 Each row gives the failing case, its severity,
 the fix, and the test or run that covers it. Test names are the testbench's
 plusargs (see the verification plan).
@@ -225,3 +228,50 @@ plusargs (see the verification plan).
        proof that the partition with the swap on all four data buses equals
        the partition holds the rule.
      - the swap proof (see the verification plan)
+   * - P-1
+     - Inputs 0 and 1 stream 200-flit packets on VC 0 to E, and input 5 has
+       one flit on VC 0 for E. Each packet holds E's VC 0 for about 190
+       cycles, so the other input's next head and input 5 both saturate, and
+       the tie to the lower input hands the output VC to 0 and 1 in turn:
+       input 5 has sent nothing after 4,000 cycles.
+     - high
+     - Between two saturated keys the first input after the output VC's last
+       owner goes first (KC step 1); the allocator keeps the input that last
+       took each output VC with a head.
+     - ``+test=starve_turn``; the model (input 5 leaves at edge 387)
+   * - P-2
+     - A bound counted from a flit's arrival fails for a flit that waits
+       behind earlier packets of its own VC: five 1-flit packets of one VC
+       to a congested output, the fifth left 100 cycles after it arrived.
+     - medium
+     - The bound counts from the latest of the arrival, the VC's previous
+       lane read and the release of the output VC by another packet.
+     - ``+test=starve_stream``, ``+test=starve_lock``
+   * - P-3
+     - Another input's packet takes the free output VC first and then
+       stalls on its tail, so the VC's wait runs past 80 cycles from its
+       arrival (124 cycles in the model).
+     - medium
+     - As P-2: the release of the output VC starts the count.
+     - ``+test=starve_lock``
+   * - P-4
+     - The bound's condition "no other VC at the output has a saturated age"
+       also excludes saturated VCs that are no candidate or have no
+       credits, which take no sub-channel.
+     - low
+     - The condition names other candidates with credits.
+     - the specification, section "Request unit"
+   * - P-5
+     - With weight 7 or more, 40 flits waiting and little sent, the ratio
+       clamps to 15, and an age of 60 to 62 gives the key 0xFF without a
+       saturated age.
+     - low
+     - The ratio of a VC whose age has not saturated is clamped to 14, so
+       0xFF means a saturated age.
+     - the model's self-tests and the testbench's ranking runs
+   * - P-6
+     - KC step 1 did not state how candidate ties are broken, and saturated
+       keys make ties common.
+     - low
+     - Step 1 states the tie rules.
+     - the specification, section "Switch allocator"

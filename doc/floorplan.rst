@@ -42,9 +42,12 @@ Margins
 Partition outline
 =================
 
-The partition's core holds its netlist at 46% utilization with an aspect of
-2.5, and its rows and sites are rounded to 4 past a multiple of 8. In run
-004g this gave 185.112 x 76.680 um. Two reasons set the shape:
+The partition's outline is the one of RTL freeze: its core held the netlist
+of that time at 46% utilization with an aspect of 2.5, and its rows and
+sites are rounded to 4 past a multiple of 8, which gave a core of 188.568 x
+74.520 um in a die of 190.728 x 76.680 um. The specification's die goal and
+the top's floorplan hold that outline, so the netlist of today starts at
+47.8%. Two reasons set the shape:
 
 * The lanes of all six partitions (1,656 nets) pass over every partition of
   the left column on M7, so the partition's width sets the vertical tracks of

@@ -281,7 +281,13 @@ loop from a grant to the next grant of the refilled slot is three cycles. Six
 slots let one VC send two flits a cycle.
 
 Each bank has one read port, so refills of several VCs can collide on a bank.
-The refill logic serves the VCs of one bank in rotating order.
+The VCs are taken in an order that rotates by one VC every cycle. Each VC asks
+for the banks of its next flits, which are consecutive, and keeps them up to
+the first one it loses, because its window fills in sequence order. A bank
+goes to the first VC in the order that asks for it, but a VC gives up the rest
+of its run from the first bank that an earlier VC is sure to keep. A VC is
+sure to keep a bank when no earlier VC asks for that bank or for an earlier
+bank of its run. A bank is therefore not held for a VC that cannot use it.
 
 Lanes and credit return
 -----------------------
@@ -317,22 +323,51 @@ For each VC the request unit registers, at the partition edge:
   fields for the next packet, given only while ``req_tail`` is set. The next
   packet's count is 0 while its head has not reached the window.
 
+A head is in the window from the edge at which it lands there, whether it
+bypasses from the receive register or lands from a refill read, so the
+request registered at that edge already counts its packet. In the cycle in
+which a grant completes the current packet, the request shows the next packet
+as the current one and the packet after it as the next one.
+
 The route is dimension order: x first, then y, with x increasing to the east
 and y to the north. A head flit's bits [2:0] give the destination x, [5:3] the
 y and [6] the local port (0 core, 1 LLC). The route unit does not check that a
 route is minimal, so a U-turn is legal.
 
 The rank key is ``{ratio[3:0], age[3:0]}``. With ``waiting`` the flits of the VC
-in the buffer (all packets), ``weight`` the VC number's weight from the AHB
-slave (0 counts as 1) and ``sent_avg`` the smoothed sent-flit counter::
+in the buffer and in the receive register (all packets), ``weight`` the VC
+number's weight from the AHB slave (0 counts as 1) and ``sent_avg`` the
+smoothed sent-flit counter::
 
     sent_avg <= sent_avg - (sent_avg >> shift) + (sent << 4)     14 bits
-    ratio     = clamp(L(weight * waiting) - L((sent_avg >> shift) + 1) + 7, 0, 15)
+    ratio     = clamp(L(weight * waiting) - L((sent_avg >> shift) + 1) + 7, 0, 14)
                 (0 when waiting is 0; L(x) is the position of the leading one, L(0) = 0)
 
 ``sent`` is the number of the VC's flits read onto lanes in the cycle. The age
 is a 6-bit saturating count of the cycles since the VC was last empty or last
 sent a flit, and the key takes bits [5:2]. A larger key ranks first.
+
+A VC whose age has saturated (63 cycles with flits waiting and none sent)
+takes ratio 15 whatever its counts, and the ratio of every other VC is
+clamped to 14, so the key 0xFF marks a saturated age and ranks ahead of
+every other key. Without this a VC with one flit waiting keeps ratio 7,
+while streams with about 40 flits waiting and 0.8 flits a cycle sent keep
+ratio 9 and take every sub-channel of its output. Between two saturated
+keys for one free output VC, the first input after the one that last took
+that output VC with a head goes first (Switch allocator, KC step 1).
+
+No waiting VC starves. A VC whose output VC is free or its own, with
+credits, sends its oldest flit at most 80 cycles after the latest of three
+edges: the flit's arrival edge, the VC's previous lane read, and the
+release of the output VC by another packet. This holds while no other
+candidate with credits at the output has a saturated key. A VC that waits
+for an output VC that other packets hold takes it after at most five more
+of them, once its age has saturated.
+
+VCs of equal weight and waiting rank equal while their sent rates lie within
+a factor of two, so saturating VCs of equal weight can get shares up to twice
+one another, the lower input the larger. The age guard bounds the wait of a
+VC that is passed over, not the shares of VCs that are served.
 
 Output unit
 ===========
@@ -375,7 +410,8 @@ The allocator is at the top, in rclk. Its state, updated at every SA edge:
    * - lock
      - output VC
      - 1 + 3
-     - the output VC is held by a packet, and the input that holds it
+     - the output VC is held by a packet, and the input that holds it or
+       last took it with a head
 
 AI registers the requests. In the allocator, the packet that a VC's next grant
 serves is its current packet, or, once the in-flight grants cover the current
@@ -391,7 +427,9 @@ the key comparisons, which do not depend on the allocator's state:
 1. For each VC number, the six inputs' keys are compared pairwise (15
    comparators). The candidate of output VC (o, v) is its lock owner if it is
    locked, else the best-ranked input whose VC v has a served packet routed to
-   o with flits left. The lock state used is the one of the cycle before.
+   o with flits left. Ties go to the lower input, except between two
+   saturated keys (0xFF), where the first input after the last owner goes
+   first. The lock state used is the one of the cycle before.
 2. At each output, the keys of its V candidates are compared pairwise (15
    comparators), giving their rank order. Ties go to the lower input index,
    then to the lower VC number.
@@ -404,7 +442,8 @@ the key comparisons, which do not depend on the allocator's state:
    ``min(cap, flits left - lanes, window + win_add - lanes, credit)`` lanes,
    up to the four lanes of the input, where ``lanes`` is what the previous KC
    gave the VC for the SA in progress. The rotation gives every eligible VC
-   lanes within V cycles, and VCs without credits never hold lanes.
+   that has flits in its window lanes within V cycles, and VCs without
+   credits never hold lanes.
 
 That is 15V + 3V(V-1) = 180 comparators of 8 bits at V = 6.
 
@@ -474,27 +513,27 @@ and 9-flit packets, it gives (flits per output per cycle):
      - 1/9 mix
    * - 4
      - 2.55
-     - 2.39
+     - 2.40
    * - 5
-     - 2.78
-     - 2.66
+     - 2.79
+     - 2.65
    * - 6
      - 2.93
-     - 2.80
+     - 2.81
    * - 7
      - 3.02
-     - 2.91
+     - 2.92
    * - 8
      - 3.06
-     - 2.97
+     - 2.99
 
 V = 6 is the smallest count that meets 2.8 with both patterns. Three of the
 rules above came from the model's traces, because the first form of the rules
 gave only 1.78 at V = 6: a candidate is kept when it took the lock itself at
 the previous edge, only candidates get lanes and the lane estimate nets out the
 SA in progress, and the next packet is served early. Grants cancelled after SA
-(the other way of keeping the four-lane trim out of the loop) gave at best 2.80
-and 2.58, need give-back logic in front of the loop's registers, and reorder
+(the other way of keeping the four-lane trim out of the loop) gave at best 2.79
+and 2.59, need give-back logic in front of the loop's registers, and reorder
 flits unless every later grant of the VC is cancelled too, so they are not
 used.
 

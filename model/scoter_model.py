@@ -13,6 +13,7 @@ BANKS = 4
 COUNT_MAX = 31
 SENT_AVG_MASK = (1 << 14) - 1
 AGE_MAX = 63
+KEY_SATURATED = 0xFF
 NEVER = 1 << 60
 
 # link and neighbour delays, in edges
@@ -120,6 +121,7 @@ class Router:
         self.g2 = [[0] * V for _ in range(PORTS)]
         self.grant_info = {}
         self.lock = [[-1] * V for _ in range(PORTS)]
+        self.last_owner = [[0] * V for _ in range(PORTS)]
         self.closed = [[False] * V for _ in range(PORTS)]
         self.kc_lock = [[-1] * V for _ in range(PORTS)]
         self.kc_order = [[] for _ in range(PORTS)]
@@ -264,23 +266,61 @@ class Router:
             self.stats["queue_max"] = max(self.stats["queue_max"], len(q))
 
         # head window fills
+        # Each VC asks for the banks of its next flits, in sequence, and keeps
+        # them up to the first one it loses. A bank goes to the first VC in the
+        # rotating order that asks for it, but a VC gives up the rest of its run
+        # from the first bank that an earlier VC is sure to keep.
         win_add = [0] * V
         port_busy = [False] * BANKS
         start = self.fill_pointer[p]
         self.fill_pointer[p] = (start + 1) % V
-        for j in range(V):
-            v = (start + j) % V
+        order = [(start + j) % V for j in range(V)]
+        asks = {}
+        for v in order:
+            s = vcs[v]
+            free = cfg.depth - (s.filled - s.read)
+            bypass = s.filled == s.read or s.landed[s.filled - 1] <= t
+            banks = []
+            i = s.filled
+            while free > 0 and i < s.received and len(banks) < BANKS:
+                if bypass and s.arrive[i] == t:
+                    break
+                banks.append(i % BANKS)
+                i += 1
+                free -= 1
+            asks[v] = banks
+        first = [None] * BANKS
+        for v in order:
+            for b in asks[v]:
+                if first[b] is None:
+                    first[b] = v
+        sure = {}
+        for v in order:
+            sure[v] = []
+            for b in asks[v]:
+                if first[b] != v:
+                    break
+                sure[v].append(b)
+        owner = [None] * BANKS
+        taken = set()
+        for v in order:
+            for b in asks[v]:
+                if b in taken:
+                    break
+                if owner[b] is None:
+                    owner[b] = v
+            taken.update(sure[v])
+        for v in order:
             s = vcs[v]
             free = cfg.depth - (s.filled - s.read)
             bypass = s.filled == s.read or s.landed[s.filled - 1] <= t
             while free > 0 and s.filled < s.received:
                 i = s.filled
                 if bypass and s.arrive[i] == t:
+                    if port_busy[i % BANKS]:
+                        break
                     s.landed[i] = t + 1
-                elif s.written[i] > t + 1:
-                    s.landed[i] = t + 2
-                    bypass = False
-                elif not port_busy[i % BANKS]:
+                elif owner[i % BANKS] == v and not port_busy[i % BANKS]:
                     port_busy[i % BANKS] = True
                     s.landed[i] = t + 2
                     bypass = False
@@ -301,9 +341,11 @@ class Router:
             s.sent_avg = (s.sent_avg - (s.sent_avg >> cfg.shift) + (sent << 4)) & SENT_AVG_MASK
             s.age = 0 if (waiting == 0 or sent) else min(s.age + 1, AGE_MAX)
             ratio = 0
-            if waiting:
+            if waiting and s.age == AGE_MAX:
+                ratio = 15
+            elif waiting:
                 ratio = leading_one(cfg.weights[v] * waiting) - leading_one((s.sent_avg >> cfg.shift) + 1) + 7
-                ratio = max(0, min(15, ratio))
+                ratio = max(0, min(14, ratio))
             req.append(self.request(s, t, (ratio << 4) | (s.age >> 2)))
         return win_add, req
 
@@ -388,6 +430,11 @@ class Router:
                 if req[3] > best[route][v]:
                     best[route][v] = req[3]
                     candidate[route][v] = p
+                elif req[3] == best[route][v] == KEY_SATURATED:
+                    # saturated keys in turn, from the input after the last owner
+                    turn = lambda q: (q - self.last_owner[route][v] - 1) % PORTS
+                    if turn(p) < turn(candidate[route][v]):
+                        candidate[route][v] = p
         if cfg.fault != "lock_ignored":
             for o in range(PORTS):
                 for v in range(V):
@@ -438,6 +485,7 @@ class Router:
         V = cfg.vcs
         inloop = cfg.option == "inloop"
         self.lock_next = [row[:] for row in self.lock]
+        self.last_owner_next = [row[:] for row in self.last_owner]
         self.closed_next = [[False] * V for _ in range(PORTS)]
         self.pending = {}
         grants = [[0] * V for _ in range(PORTS)]
@@ -489,6 +537,8 @@ class Router:
                 tail_reach = tail and take == avail
                 after = -1 if tail_reach else p
                 self.lock_next[o][v] = after
+                if head:
+                    self.last_owner_next[o][v] = p
                 # A whole packet in one grant leaves the lock as it was, so option B must drop the next candidate
                 # itself in case the trim cuts the grant and the give-back locks the output VC again.
                 self.closed_next[o][v] = cfg.option == "B" and head and tail_reach
@@ -564,6 +614,7 @@ class Router:
                 c = self.credit[o][v]
                 check(0 <= c <= cfg.credits, f"t={t} output VC {o}.{v} holds {c} credits")
         self.lock = self.lock_next
+        self.last_owner = self.last_owner_next
         self.closed = self.closed_next
         self.grant_info = info_next
         # SA made the VC's grant of edge t+1 from state that still counted the cancelled flits, so that grant

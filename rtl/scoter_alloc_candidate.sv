@@ -3,8 +3,11 @@
 // The six inputs' keys of this VC number are compared pairwise, and each
 // output VC gets one candidate: its lock owner while it is locked, else the
 // best-ranked input whose packet routes there and still has flits to grant.
-// Ties go to the lower input. Whether the output VC of each input's route
-// has credits is looked up here too, because the route is at hand.
+// Ties go to the lower input, except between two saturated keys (0xFF),
+// where the first input after the output VC's last owner goes first, so
+// that starved VCs take a free output VC in turn. Whether the output VC of
+// each input's route has credits is looked up here too, because the route
+// is at hand.
 module scoter_alloc_candidate
   import scoter_pkg::*;
 #(
@@ -21,6 +24,8 @@ module scoter_alloc_candidate
 );
 
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
+  logic [NUM_PORTS-1:0]                saturated;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] ahead_at;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] want;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] best;
 
@@ -33,6 +38,26 @@ module scoter_alloc_candidate
         assign ahead[p][q] = ~ahead[q][p];
       end else begin : g_self
         assign ahead[p][q] = 1'b0;
+      end
+    end
+  end
+
+  // Saturated keys in turn from the last owner: input p comes before a
+  // higher input q unless the last owner lies in [p, q).
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_saturated
+    assign saturated[p] = key[p] == '1;
+  end
+
+  for (genvar o = 0; o < NUM_PORTS; o++) begin : g_turn
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_row
+      for (genvar q = 0; q < NUM_PORTS; q++) begin : g_column
+        if (p < q) begin : g_compare
+          assign ahead_at[o][p][q] = (saturated[p] && saturated[q]) ? !(owner[o] >= PORT_BITS'(p) && owner[o] < PORT_BITS'(q)) : ahead[p][q];
+        end else if (p > q) begin : g_mirror
+          assign ahead_at[o][p][q] = ~ahead_at[o][q][p];
+        end else begin : g_self
+          assign ahead_at[o][p][q] = 1'b0;
+        end
       end
     end
   end
@@ -51,7 +76,7 @@ module scoter_alloc_candidate
         best[o][p] = want[o][p];
         for (int q = 0; q < NUM_PORTS; q++) begin
           if (q != p) begin
-            best[o][p] = best[o][p] & (~want[o][q] | ahead[p][q]);
+            best[o][p] = best[o][p] & (~want[o][q] | ahead_at[o][p][q]);
           end
         end
       end

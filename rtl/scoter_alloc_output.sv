@@ -185,7 +185,7 @@ module scoter_alloc_output
       for (int v = 0; v < NUM_VCS; v++) begin
         credit[v] <= credit_next[v];
         locked[v] <= (locked[v] | take[v][0]) & ~tail_reached[v];
-        if (!locked[v]) begin
+        if (!locked[v] && take[v][0]) begin
           owner[v] <= source[v];
         end
       end

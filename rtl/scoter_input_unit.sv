@@ -34,6 +34,9 @@ module scoter_input_unit
   input  logic [NUM_VCS-1:0][5:0]                     next_head_offset,
   output logic [NUM_VCS-1:0]                          next_dest_valid,
   output logic [NUM_VCS-1:0][6:0]                     next_dest,
+  input  logic [NUM_VCS-1:0][5:0]                     after_head_offset,
+  output logic [NUM_VCS-1:0]                          after_dest_valid,
+  output logic [NUM_VCS-1:0][6:0]                     after_dest,
 
   output logic [NUM_SUBCHANNELS-1:0]                  lane_valid,
   output logic [NUM_SUBCHANNELS-1:0][VC_BITS-1:0]     lane_vc,
@@ -534,18 +537,24 @@ module scoter_input_unit
     );
   end
 
-  // oldest flit after this cycle's lane reads, and the next packet's head,
-  // for the routes
+  // oldest flit after this cycle's lane reads, and the heads of the next
+  // packet and of the one after it, for the routes
+  //
+  // A head counts from the edge at which it lands in the window, so a head
+  // that a refill read lands at the coming edge is taken from its bank
+  // column, as is one that bypasses from the receive register.
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_head_dest
     logic [2:0] present;
     logic [2:0] next_head;
+    logic [6:0] landing_dest;
     logic [6:0] bypass_dest;
-    logic [5:0] next_rank;
-    logic [2:0] next_slot;
-    logic [6:0] next_bypass_dest;
+    logic [1:0][5:0] lookup_offset;
+    logic [1:0] lookup_valid;
+    logic [1:0][6:0] lookup_dest;
 
     assign present = allocated[v] - land_count[v];
     assign next_head = slot_add(head_slot[v], grant_count[v]);
+    assign landing_dest = column_data[land_seq[v][1:0]][6:0];
 
     always_comb begin
       bypass_dest = '0;
@@ -554,10 +563,15 @@ module scoter_input_unit
       end
     end
 
+    // Grants take only flits that are present, so with none left the oldest
+    // flit is the first that lands.
     always_comb begin
       if (present > grant_count[v]) begin
         head_dest_valid[v] = 1'b1;
         head_dest[v] = slot_data[v][next_head][6:0];
+      end else if (land_count[v] != '0) begin
+        head_dest_valid[v] = 1'b1;
+        head_dest[v] = landing_dest;
       end else if (bypass_count[v] != '0) begin
         head_dest_valid[v] = 1'b1;
         head_dest[v] = bypass_dest;
@@ -567,30 +581,49 @@ module scoter_input_unit
       end
     end
 
-    // The next head does not move with this cycle's lane reads, which take
-    // only flits of the current packet, so its slot needs no grant.
-    assign next_rank = next_head_offset[v] - 6'(present);
-    assign next_slot = slot_add(head_slot[v], next_head_offset[v][2:0]);
+    // The later heads do not move with this cycle's lane reads, which take
+    // only flits of the current packet, so their slots need no grant.
+    assign lookup_offset[0] = next_head_offset[v];
+    assign lookup_offset[1] = after_head_offset[v];
 
-    always_comb begin
-      next_bypass_dest = '0;
-      for (int k = 0; k < NUM_SUBCHANNELS; k++) begin
-        next_bypass_dest = next_bypass_dest | ({7{rank_hot[v][next_rank[1:0]][k]}} & rx_data[k][6:0]);
+    for (genvar i = 0; i < 2; i++) begin : g_lookup
+      logic [5:0] rank;
+      logic [2:0] slot;
+      logic [1:0] column;
+      logic [6:0] rank_bypass_dest;
+
+      assign rank = lookup_offset[i] - 6'(present);
+      assign slot = slot_add(head_slot[v], lookup_offset[i][2:0]);
+      assign column = land_seq[v][1:0] + rank[1:0];
+
+      always_comb begin
+        rank_bypass_dest = '0;
+        for (int k = 0; k < NUM_SUBCHANNELS; k++) begin
+          rank_bypass_dest = rank_bypass_dest | ({7{rank_hot[v][rank[1:0]][k]}} & rx_data[k][6:0]);
+        end
+      end
+
+      always_comb begin
+        if (lookup_offset[i] < 6'(present)) begin
+          lookup_valid[i] = 1'b1;
+          lookup_dest[i] = slot_data[v][slot][6:0];
+        end else if (rank < 6'(land_count[v])) begin
+          lookup_valid[i] = 1'b1;
+          lookup_dest[i] = column_data[column][6:0];
+        end else if (rank < 6'(bypass_count[v])) begin
+          lookup_valid[i] = 1'b1;
+          lookup_dest[i] = rank_bypass_dest;
+        end else begin
+          lookup_valid[i] = 1'b0;
+          lookup_dest[i] = '0;
+        end
       end
     end
 
-    always_comb begin
-      if (next_head_offset[v] < 6'(present)) begin
-        next_dest_valid[v] = 1'b1;
-        next_dest[v] = slot_data[v][next_slot][6:0];
-      end else if (next_rank < 6'(bypass_count[v])) begin
-        next_dest_valid[v] = 1'b1;
-        next_dest[v] = next_bypass_dest;
-      end else begin
-        next_dest_valid[v] = 1'b0;
-        next_dest[v] = '0;
-      end
-    end
+    assign next_dest_valid[v] = lookup_valid[0];
+    assign next_dest[v] = lookup_dest[0];
+    assign after_dest_valid[v] = lookup_valid[1];
+    assign after_dest[v] = lookup_dest[1];
 
     grant_within_window: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) grant_count[v] <= present);
     window_within_depth: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) allocated[v] <= 3'(WINDOW_DEPTH));

@@ -78,6 +78,9 @@ module scoter_port
   logic [NUM_VCS-1:0][5:0] next_head_offset;
   logic [NUM_VCS-1:0] next_dest_valid;
   logic [NUM_VCS-1:0][6:0] next_dest;
+  logic [NUM_VCS-1:0][5:0] after_head_offset;
+  logic [NUM_VCS-1:0] after_dest_valid;
+  logic [NUM_VCS-1:0][6:0] after_dest;
   logic [NUM_SUBCHANNELS-1:0] credit_valid;
   logic [NUM_SUBCHANNELS-1:0][VC_BITS-1:0] credit_vc;
   logic [NUM_SUBCHANNELS-1:0][VC_BITS-1:0] lanes_vc;
@@ -107,6 +110,9 @@ module scoter_port
     .next_head_offset(next_head_offset),
     .next_dest_valid(next_dest_valid),
     .next_dest(next_dest),
+    .after_head_offset(after_head_offset),
+    .after_dest_valid(after_dest_valid),
+    .after_dest(after_dest),
     .lane_valid(lane_valid),
     .lane_vc(lanes_vc),
     .lane_tail(lane_tail),
@@ -147,6 +153,9 @@ module scoter_port
     .next_head_offset(next_head_offset),
     .next_dest_valid(next_dest_valid),
     .next_dest(next_dest),
+    .after_head_offset(after_head_offset),
+    .after_dest_valid(after_dest_valid),
+    .after_dest(after_dest),
     .req_count(counts),
     .req_tail(req_tail),
     .req_route(routes),

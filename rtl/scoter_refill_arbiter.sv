@@ -4,7 +4,10 @@
 // which are consecutive banks from its fetch bank. Every bank serves one VC,
 // in an order that rotates by one VC every cycle and is the same at all banks,
 // so the first VC in the order gets all its banks. A VC keeps only the banks
-// up to its first loss, because its window fills in sequence order.
+// up to its first loss, because its window fills in sequence order. Banks
+// that a VC loses this way go to the VCs after it: a first pass finds the
+// banks each VC is sure to keep, and a VC stopped by one of them no longer
+// asks for the rest of its run.
 module scoter_refill_arbiter
   import scoter_pkg::*;
 (
@@ -44,13 +47,76 @@ module scoter_refill_arbiter
     end
   end
 
+  // banks that a VC is sure to use, because no VC before it asks for them
+  // or for an earlier bank of its run
+  logic [NUM_VCS-1:0][NUM_BANKS-1:0] first_winner;
+  logic [NUM_VCS-1:0][NUM_BANKS-1:0] sure;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        first_winner[v][b] = request[v][b];
+        for (int u = 0; u < NUM_VCS; u++) begin
+          if (u != v && rank[u] < rank[v] && request[u][b]) begin
+            first_winner[v][b] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic [1:0] offset;
+        offset = 2'(b) - first_bank[v];
+        sure[v][b] = first_winner[v][b];
+        for (int c = 0; c < NUM_BANKS; c++) begin
+          if (2'(2'(c) - first_bank[v]) < offset && !first_winner[v][c]) begin
+            sure[v][b] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A VC that a sure bank of an earlier VC stops gives up the rest of its
+  // run, so those banks stay free for the VCs after it.
+  logic [NUM_VCS-1:0][NUM_BANKS-1:0] taken;
+  logic [NUM_VCS-1:0][NUM_BANKS-1:0] live;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        taken[v][b] = 1'b0;
+        for (int u = 0; u < NUM_VCS; u++) begin
+          if (u != v && rank[u] < rank[v] && sure[u][b]) begin
+            taken[v][b] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        logic [1:0] offset;
+        offset = 2'(b) - first_bank[v];
+        live[v][b] = request[v][b];
+        for (int c = 0; c < NUM_BANKS; c++) begin
+          if (2'(2'(c) - first_bank[v]) <= offset && taken[v][c]) begin
+            live[v][b] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // one winner per bank
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        winner[v][b] = request[v][b];
+        winner[v][b] = live[v][b];
         for (int u = 0; u < NUM_VCS; u++) begin
-          if (u != v && rank[u] < rank[v] && request[u][b]) begin
+          if (u != v && rank[u] < rank[v] && live[u][b]) begin
             winner[v][b] = 1'b0;
           end
         end

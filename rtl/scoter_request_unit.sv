@@ -28,6 +28,9 @@ module scoter_request_unit
   output logic [NUM_VCS-1:0][5:0]                    next_head_offset,
   input  logic [NUM_VCS-1:0]                         next_dest_valid,
   input  logic [NUM_VCS-1:0][6:0]                    next_dest,
+  output logic [NUM_VCS-1:0][5:0]                    after_head_offset,
+  input  logic [NUM_VCS-1:0]                         after_dest_valid,
+  input  logic [NUM_VCS-1:0][6:0]                    after_dest,
 
   output logic [NUM_VCS-1:0][COUNT_BITS-1:0]         req_count,
   output logic [NUM_VCS-1:0]                         req_tail,
@@ -90,56 +93,77 @@ module scoter_request_unit
     logic [AVERAGE_BITS-1:0] sent_average;
 
     // scan up to four flits
+    //
+    // The scan covers the first packet whose tail is not yet found and the
+    // packet after it. Once the current tail is found these are the next
+    // packet and the one after it, whose flits count only if this cycle's
+    // grant completes the current packet and so makes the next one current.
     logic [2:0] scanned;
+    logic [2:0] scanned_after;
     logic [2:0] add_current;
     logic [2:0] add_next;
+    logic [2:0] add_after;
     logic found_current;
     logic found_next;
+    logic found_after;
+    logic [2:0] add_first;
+    logic [2:0] add_second;
+    logic found_first;
+    logic found_second;
 
     always_comb begin
       logic [SEQ_BITS:0] available;
-      logic in_current;
-      logic in_next;
+      logic in_first;
+      logic in_second;
       logic tail;
 
       available = (SEQ_BITS+1)'(unscanned) + (SEQ_BITS+1)'(arrive_count[v]);
-      in_current = !current_tail;
-      in_next = current_tail && !next_tail;
-      scanned = '0;
-      add_current = '0;
-      add_next = '0;
-      found_current = 1'b0;
-      found_next = 1'b0;
+      in_first = !current_tail || !next_tail;
+      in_second = current_tail && next_tail;
+      add_first = '0;
+      add_second = '0;
+      found_first = 1'b0;
+      found_second = 1'b0;
       for (int i = 0; i < NUM_SUBCHANNELS; i++) begin
         if ((SEQ_BITS+1)'(i) < (SEQ_BITS+1)'(unscanned)) begin
           tail = scan_tail[v][i];
         end else begin
           tail = arrive_tail[v][2'(3'(i) - 3'(unscanned))];
         end
-        if ((SEQ_BITS+1)'(i) < available && (in_current || in_next)) begin
-          scanned = scanned + 3'd1;
-          if (in_current) begin
-            add_current = add_current + 3'd1;
+        if ((SEQ_BITS+1)'(i) < available) begin
+          if (in_first) begin
+            add_first = add_first + 3'd1;
             if (tail) begin
-              found_current = 1'b1;
-              in_current = 1'b0;
-              in_next = 1'b1;
+              found_first = 1'b1;
+              in_first = 1'b0;
+              in_second = 1'b1;
             end
-          end else begin
-            add_next = add_next + 3'd1;
+          end else if (in_second) begin
+            add_second = add_second + 3'd1;
             if (tail) begin
-              found_next = 1'b1;
-              in_next = 1'b0;
+              found_second = 1'b1;
+              in_second = 1'b0;
             end
           end
         end
       end
     end
 
+    assign add_current = current_tail ? '0 : add_first;
+    assign add_next = current_tail ? add_first : add_second;
+    assign add_after = current_tail ? add_second : '0;
+    assign found_current = !current_tail && found_first;
+    assign found_next = current_tail ? found_first : found_second;
+    assign found_after = current_tail && found_second;
+    assign scanned = current_tail ? add_first : (add_first + add_second);
+    assign scanned_after = add_first + add_second;
+
     // lane reads of this cycle
     logic done;
     logic [FLITS_BITS-1:0] current_count_next;
     logic current_tail_next;
+    logic [FLITS_BITS-1:0] next_count_next;
+    logic next_tail_next;
     logic take_route;
     logic route_valid_next;
     logic [ROUTE_BITS-1:0] head_route;
@@ -148,9 +172,19 @@ module scoter_request_unit
     // for every grant first, and the scanned flits are added last.
     logic [FLITS_BITS-1:0] current_left;
     logic [FLITS_BITS-1:0] next_added;
+    logic [SEQ_BITS-1:0] scan_seq_kept;
+    logic [SEQ_BITS-1:0] scan_seq_done;
+    logic [SEQ_BITS-1:0] unscanned_kept;
+    logic [SEQ_BITS-1:0] unscanned_done;
 
     assign next_added = next_count + FLITS_BITS'(add_next);
     assign done = current_tail && (FLITS_BITS'(grant_count[v]) == current_count);
+    assign scan_seq_kept = seq_add(scan_seq[v], scanned);
+    assign scan_seq_done = seq_add(scan_seq[v], scanned_after);
+    assign unscanned_kept = unscanned + SEQ_BITS'(arrive_count[v]) - SEQ_BITS'(scanned);
+    assign unscanned_done = unscanned + SEQ_BITS'(arrive_count[v]) - SEQ_BITS'(scanned_after);
+    assign next_count_next = done ? FLITS_BITS'(add_after) : next_added;
+    assign next_tail_next = done ? found_after : (next_tail || found_next);
     assign current_tail_next = done ? (next_tail || found_next) : (current_tail || found_current);
 
     always_comb begin
@@ -185,12 +219,12 @@ module scoter_request_unit
         route_valid <= 1'b0;
         req_route[v] <= '0;
       end else begin
-        scan_seq[v] <= seq_add(scan_seq[v], scanned);
-        unscanned <= unscanned + SEQ_BITS'(arrive_count[v]) - SEQ_BITS'(scanned);
+        scan_seq[v] <= done ? scan_seq_done : scan_seq_kept;
+        unscanned <= done ? unscanned_done : unscanned_kept;
         current_count <= current_count_next;
         current_tail <= current_tail_next;
-        next_count <= done ? '0 : next_added;
-        next_tail <= done ? 1'b0 : (next_tail || found_next);
+        next_count <= next_count_next;
+        next_tail <= next_tail_next;
         route_valid <= route_valid_next;
         if (take_route && head_dest_valid[v]) begin
           req_route[v] <= head_route;
@@ -200,8 +234,22 @@ module scoter_request_unit
 
     // request registers
     logic tail_shown;
+    logic tail_shown_kept;
+    logic tail_shown_done;
+    logic [(1 << GRANT_BITS)-1:0] current_fits;
 
-    assign tail_shown = route_valid_next && current_tail_next && (current_count_next <= FLITS_BITS'(COUNT_LIMIT));
+    // The tail is shown only below the count limit, which is checked for
+    // every grant before the grant is known. Counts above four take nothing,
+    // as for the lane reads.
+    always_comb begin
+      for (int n = 0; n < (1 << GRANT_BITS); n++) begin
+        current_fits[n] = (current_count + FLITS_BITS'(add_current)) <= FLITS_BITS'(COUNT_LIMIT + ((n <= NUM_SUBCHANNELS) ? n : 0));
+      end
+    end
+
+    assign tail_shown_kept = (route_valid || head_dest_valid[v]) && (current_tail || found_current) && current_fits[grant_count[v]];
+    assign tail_shown_done = head_dest_valid[v] && (next_tail || found_next) && (next_added <= FLITS_BITS'(COUNT_LIMIT));
+    assign tail_shown = done ? tail_shown_done : tail_shown_kept;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -223,19 +271,39 @@ module scoter_request_unit
     //
     // Its head follows the current packet's unread flits, and it is shown
     // only while the current tail is, with its head in the window or
-    // bypassing into it. The packet after it is not scanned yet when the
-    // current packet is done, so the fields are 0 in that cycle.
+    // bypassing into it. When the current packet is done, the packet after
+    // the next one takes its place, with its head looked up past the next
+    // packet's flits.
     logic next_shown;
     logic [ROUTE_BITS-1:0] next_route;
+    logic [ROUTE_BITS-1:0] after_route;
+    logic next_shown_kept;
+    logic [COUNT_BITS-1:0] next_count_kept;
+    logic next_tail_kept;
+    logic next_shown_done;
 
     assign next_head_offset[v] = current_count + FLITS_BITS'(add_current);
-    assign next_shown = tail_shown && !done && next_dest_valid[v] && (next_added != '0);
+    assign after_head_offset[v] = current_count + next_added;
+
+    // fields if the current packet stays, and if it is done
+    assign next_shown_kept = next_dest_valid[v] && (next_added != '0);
+    assign next_count_kept = (next_added > FLITS_BITS'(COUNT_LIMIT)) ? COUNT_BITS'(COUNT_LIMIT) : COUNT_BITS'(next_added);
+    assign next_tail_kept = (next_tail || found_next) && (next_added <= FLITS_BITS'(COUNT_LIMIT));
+    assign next_shown_done = after_dest_valid[v] && (add_after != '0);
+    assign next_shown = done ? (tail_shown_done && next_shown_done) : (tail_shown_kept && next_shown_kept);
 
     scoter_route u_next_route (
       .tile_x(tile_x),
       .tile_y(tile_y),
       .dest(next_dest[v]),
       .route(next_route)
+    );
+
+    scoter_route u_after_route (
+      .tile_x(tile_x),
+      .tile_y(tile_y),
+      .dest(after_dest[v]),
+      .route(after_route)
     );
 
     always_ff @(posedge clk) begin
@@ -246,13 +314,15 @@ module scoter_request_unit
       end else begin
         if (!next_shown) begin
           req_next_count[v] <= '0;
-        end else if (next_added > FLITS_BITS'(COUNT_LIMIT)) begin
-          req_next_count[v] <= COUNT_BITS'(COUNT_LIMIT);
+          req_next_route[v] <= '0;
+        end else if (done) begin
+          req_next_count[v] <= COUNT_BITS'(add_after);
+          req_next_route[v] <= after_route;
         end else begin
-          req_next_count[v] <= COUNT_BITS'(next_added);
+          req_next_count[v] <= next_count_kept;
+          req_next_route[v] <= next_route;
         end
-        req_next_tail[v] <= next_shown && (next_tail || found_next) && (next_added <= FLITS_BITS'(COUNT_LIMIT));
-        req_next_route[v] <= next_shown ? next_route : '0;
+        req_next_tail[v] <= next_shown && (done ? found_after : next_tail_kept);
       end
     end
 
@@ -291,13 +361,18 @@ module scoter_request_unit
     assign served = 15'(sent_average >> cfg_shift) + 15'd1;
     assign ratio_sum = 6'(leading_one(15'(demand))) + 6'd7 - 6'(leading_one(served));
 
+    // A VC whose age has saturated ranks first, so that one with few flits
+    // waiting is not starved by streams that keep a larger ratio. Ratio 15
+    // is kept for it, so the key 0xFF means a saturated age.
     always_comb begin
       if (buffered == '0) begin
         ratio = '0;
+      end else if (age == '1) begin
+        ratio = 4'd15;
       end else if (ratio_sum[5]) begin
         ratio = '0;
-      end else if (ratio_sum > 6'd15) begin
-        ratio = 4'd15;
+      end else if (ratio_sum > 6'd14) begin
+        ratio = 4'd14;
       end else begin
         ratio = ratio_sum[3:0];
       end

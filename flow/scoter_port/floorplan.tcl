@@ -6,17 +6,26 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core holds the netlist at 46% utilization, with every flop counted at
-# the size of its scan twin because the swap comes after this stage.
-set utilization 0.46
-# The outline is wide and low for the top. M7, the top's only layer over a
-# partition, runs upright, so the width sets the tracks for the lane nets
-# that pass over a column, and 1,656 lane and crossbar pins share the bottom
-# edge.
-set aspect 2.5
+# The outline is the one of RTL freeze, which the specification's die goal
+# holds and the top's floorplan is built on: the core held that netlist at
+# 46% utilization with an aspect of 2.5, its rows and sites rounded to 4 past
+# a multiple of 8. The width sets the M7 tracks of the lane nets that pass
+# over a column at the top, and 1,656 lane and crossbar pins share the bottom
+# edge. The rounding puts the die's width and height 24 nm past a multiple of
+# the 48 nm pitch of M4 and M5, so a copy at the top has its pins on the
+# top's tracks in every orientation once its origin is on the 48 nm grid.
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.080
+set rows 276
+set sites 3492
+set core_height [expr {$row_height * $rows}]
+set core_width [expr {$site_width * $sites}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Start utilization, with every flop counted at the size of its scan twin
+# because the swap comes after this stage
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -25,18 +34,8 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-# Rows and sites are rounded to 4 past a multiple of 8, which puts the die's
-# width and height 24 nm past a multiple of the 48 nm pitch of M4 and M5. A
-# copy at the top then has its pins on the top's tracks in every orientation
-# once its origin is on the 48 nm grid.
-set rows [expr {8 * round((sqrt($area / $utilization / $aspect) / $row_height - 4) / 8.0) + 4}]
-set core_height [expr {$row_height * $rows}]
-set sites [expr {8 * round(($area / $utilization / $core_height / $site_width - 4) / 8.0) + 4}]
-set core_width [expr {$site_width * $sites}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells and banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells and banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% utilization" \
+  $area $core_width $core_height $die_width $die_height [expr {100.0 * $area / $core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
