@@ -60,8 +60,8 @@ its data alone: it must equal, with its tail bit, the oldest flit that some
 input still owes that output VC, and a flit that equals none of them is
 reported against the nearest one. The reference route follows the route
 table of the interface, and the tile position is chosen so that every output
-is reachable: (3, 4) in the directed runs and a seeded position between 1
-and 6 in the others.
+is reachable: (3, 4) in the directed runs, (3, 3) in ``onevc`` and a seeded
+position between 1 and 6 in the others.
 
 The AHB-Lite master runs on hclk (2.5 ns against rclk's 1.111 ns, a ratio of
 2.25), drives at the falling edge and samples at the rising edge, with
@@ -69,8 +69,10 @@ The AHB-Lite master runs on hclk (2.5 ns against rclk's 1.111 ns, a ratio of
 back or with idle cycles between them and random HBURST and HPROT. It checks
 that an ERROR response lasts exactly two cycles (HREADYOUT low, then high,
 with HRESP high in both), that an idle bus gets an OKAY response without wait
-states, that CONFIG and WEIGHT answer without wait states and a flit counter
-with at least one, and that HREADYOUT is high while ``hrst_n`` is low. A
+states, and that CONFIG and WEIGHT answer without wait states and a flit
+counter with at least one. At every hclk edge that samples ``hrst_n`` low,
+the first one included, HREADYOUT must be high and HRESP low. Every run
+checks this from power-up, where ``hrst_n`` is low from time 0. A
 counter read during traffic must lie between the scoreboard's count 12
 cycles before the request and its count when the answer arrives. After a
 drain it must equal the scoreboard's count.
@@ -119,9 +121,12 @@ number of errors. A watchdog ends a run after 30,000 cycles.
      - 6
    * - ``hrst``
      - ``hrst_n`` low in mid-traffic, twice, with a read and then a write in
-       the first hclk cycle after it
+       the first hclk cycle after it; then twice more, falling between two
+       hclk edges (once before and once after the falling edge) while a
+       counter read waits
      - traffic goes on, HREADYOUT high during ``hrst_n``, the first transfer
-       is accepted, CONFIG and WEIGHT back at their defaults, counters kept
+       is accepted, CONFIG and WEIGHT back at their defaults, counters kept;
+       the cut read never completes and the next counter read is right
      - 6
    * - ``ahb``
      - every register, unmapped addresses, back-to-back writes and reads,
@@ -139,8 +144,10 @@ number of errors. A watchdog ends a run after 30,000 cycles.
      -
    * - ``workload``
      - every input sends 4-flit packets to uniformly random outputs as fast as
-       credits allow, 400 cycles of warm-up, then a 3,000-cycle window
-     - throughput at least 2.8 flits per output per cycle
+       credits allow, 400 cycles of warm-up, then a 3,000-cycle window; then
+       the same with 1- and 9-flit packets in equal numbers, 1,500 cycles of
+       warm-up and a 6,000-cycle window
+     - throughput at least 2.8 flits per output per cycle with both patterns
      - 3
    * - ``bank``
      - two passes of 240 flits on every VC of every port in bursts of one to
@@ -165,16 +172,25 @@ number of errors. A watchdog ends a run after 30,000 cycles.
        exceeded, packets unbroken and on their own routes
      - 2, 4
    * - ``onevc``
-     - one VC alone sending a 700-flit packet; then a VC of weight 0 against
-       six VCs of weight 1 that keep one output busy
-     - at least 2 flits a cycle over 200 cycles; every packet of the weight-0
-       VC leaves within 400 cycles
+     - one VC alone sending a 700-flit packet; VC 2 of N alone sending
+       back-to-back 4-flit packets to E, then 1-flit packets, as fast as its
+       credits allow; then a VC of weight 0 against six VCs of weight 1 that
+       keep one output busy
+     - at least 2 flits a cycle over 200 cycles; 1.50 and 0.50 flits a cycle
+       within 0.002 over 1,200 cycles; every packet of the weight-0 VC leaves
+       within 400 cycles
      - 5, 12
    * - ``blocking``
      - VCs 0 and 1 of S wait for N, which returns them no credits, while VC 2
-       of S sends to idle outputs, alone and under load from other inputs
+       of S sends to idle outputs, alone and under load from other inputs;
+       then five inputs stream packets of 200 to 400 flits to E on VCs 0 to
+       4 and core adds a 1-flit packet on VC 5; then a packet from LLC holds
+       E VC 4 while its tail is held back for 400 cycles in such streams,
+       with a packet of N VC 4 waiting behind it
      - each spaced VC 2 packet leaves within 30 cycles of its head (60 under
-       load), nothing leaves on the blocked VCs, all drains once released
+       load), nothing leaves on the blocked VCs, all drains once released;
+       the 1-flit packet and the late tail leave within 80 cycles of their
+       arrival, and the head from N within 80 cycles of the tail
      -
 
 Figures
@@ -186,9 +202,12 @@ over packets that meet no other traffic. The specification gives 6, and the
 limit is 7.
 
 The ``workload`` run prints ``FIGURE saturation_throughput X``, the flits
-seen on all six outputs in the window divided by 6 and by the window length.
-The goal is at least 2.8. The run prints the figure and fails when the
-router gives less.
+seen on all six outputs in the window divided by 6 and by the window length,
+for uniform 4-flit packets. It then prints ``FIGURE
+saturation_throughput_mix X``, the same measure for 1- and 9-flit packets in
+equal numbers. The goal is at least 2.8 for both. The run prints the figures
+and fails when the router gives less. Since the run is also the workload for
+power, its activity covers both patterns.
 
 Mutants
 =======
@@ -313,6 +332,19 @@ reading:
   flits in 200 cycles inside one packet. Back-to-back packets of one VC pay
   the gap between a tail and the next head, so only spaced packets get the
   30-cycle bound of the ``blocking`` run.
+* With back-to-back 4-flit packets and its 40 slots full, the rules of the
+  specification give one VC alone 4, 0, 2, 2, 0, 4, 0, 0 flits at its output,
+  over and over, or 1.50 flits a cycle. The same rules give 0.50 with 1-flit
+  packets. The window of 1,200 cycles is a multiple of that period, so a
+  router that keeps to the rules gives the rate exactly, and the 0.002
+  allowed is less than 3 flits.
+* The starvation bound of 80 cycles (Scoter-RTR specification, Request unit)
+  is counted like the head latency, from the flit's arrival edge to the edge
+  at which it leaves. For the packet that waits behind the late tail the
+  ``blocking`` run counts from the edge at which the tail leaves, which is
+  later than the release of the output VC.
+* ``hrst_n`` may fall at any time, so the ``hrst`` run drops it between two
+  hclk edges, 0.2 to 2.3 ns after the rising edge.
 
 Running
 =======

@@ -395,6 +395,9 @@ module scoter_rtr_tb;
       ahb_drive(address_valid, address_phase, data_valid, data_phase);
 
       @(posedge hclk);
+      // hrst_n may fall after the drive above, and the transfer is then dropped
+      if (hrst_n !== 1'b1)
+        continue;
       ready = ahb_hreadyout;
       response = ahb_hresp;
       if ($isunknown(ready) || $isunknown(response)) begin
@@ -540,27 +543,33 @@ module scoter_rtr_tb;
     ahb_wait_status(32'h0, 32'h2, 50, "configuration transfer");
   endtask
 
-  bit hrst_applied = 1'b0;
+  // AHB outputs during hrst_n, from the first edge that samples it low
+  int hrst_low_edges = 0;
 
   always @(posedge hclk) begin
     if (hrst_n === 1'b0) begin
-      if (hrst_applied && ahb_hreadyout !== 1'b1)
-        fail("HREADYOUT not high during hrst_n");
-      hrst_applied = 1'b1;
+      hrst_low_edges++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("HREADYOUT %b and HRESP %b at hclk edge %0d of hrst_n low", ahb_hreadyout, ahb_hresp,
+                       hrst_low_edges));
     end else begin
-      hrst_applied = 1'b0;
+      hrst_low_edges = 0;
     end
   end
 
-  task automatic hrst_pulse(int low_cycles, ahb_transfer_t first);
-    @(negedge hclk);
-    hrst_n = 1'b0;
+  task automatic hrst_release(int low_cycles, ahb_transfer_t first);
     repeat (low_cycles)
       @(negedge hclk);
     // hrst_n rises with the first address phase, at the same falling edge
     ahb_release_hrst = 1'b1;
     ahb_gap_percent = 0;
     ahb_pending.push_front(first);
+  endtask
+
+  task automatic hrst_pulse(int low_cycles, ahb_transfer_t first);
+    @(negedge hclk);
+    hrst_n = 1'b0;
+    hrst_release(low_cycles, first);
   endtask
 
   // traffic settings
@@ -738,6 +747,7 @@ module scoter_rtr_tb;
   task automatic run_hclk_reset();
     ahb_transfer_t result;
     longint received_before;
+    real offset_ns;
     links.length_choices = '{1, 4, 9};
     all_ports_random(40, 100);
     ahb_expect_write(ADDRESS_CONFIG, 32'h2, 1'b0, "CONFIG before hrst_n");
@@ -773,6 +783,35 @@ module scoter_rtr_tb;
       fail("traffic stopped during hrst_n");
     traffic_with_stalls(400, 20);
     ahb_check_counter(NORTH, 1'b1, "counter after hrst_n");
+
+    // hrst_n falls between two hclk edges while a counter read waits, once
+    // before and once after the falling edge at which the master drives
+    for (int half = 0; half < 2; half++) begin
+      set_weight(32'h222222);
+      received_before = links.flits_received;
+      ahb_pending.push_back(ahb_make(1'b0, ADDRESS_RX_FLITS + 12'(4 * half), '0));
+      @(ahb_address_accepted);
+      repeat (2)
+        @(posedge hclk);
+      offset_ns = 0.2 + 1.2 * half + 0.1 * real'(random_below(10));
+      #(offset_ns);
+      if (ahb_hreadyout !== 1'b0)
+        fail("the counter read was not in a wait state when hrst_n fell");
+      hrst_n = 1'b0;
+      note($sformatf("hrst_n fell %0.1f ns after an hclk edge, in a counter read's wait states", offset_ns));
+      hrst_release(3 + random_below(4), ahb_make(1'b0, ADDRESS_WEIGHT, '0));
+      ahb_execute();
+      result = ahb_complete.pop_front();
+      if (result.error || result.address != ADDRESS_WEIGHT || (result.read_data & WEIGHT_MASK) != WEIGHT_DEFAULT)
+        fail($sformatf("first read after hrst_n in a wait: %s from %h, WEIGHT %h", result.error ? "ERROR" : "OKAY",
+                       result.address, result.read_data));
+      if (ahb_complete.size() != 0)
+        fail("the counter read cut by hrst_n still completed");
+      ahb_complete.delete();
+      if (links.flits_received == received_before)
+        fail("traffic stopped during hrst_n");
+      ahb_check_counter(half == 0 ? NORTH : EAST, 1'b0, "counter after hrst_n in a wait");
+    end
   endtask
 
   task automatic run_ahb();
@@ -944,12 +983,9 @@ module scoter_rtr_tb;
       fail($sformatf("head latency %0d cycles, limit 7", links.latency_max));
   endtask
 
-  task automatic run_workload();
-    localparam int WARM_UP = 400;
-    int window = 3000;
-    real throughput;
-    void'($value$plusargs("window=%d", window));
-    links.length_choices = '{4};
+  // flits per output per cycle with every input sending to every output
+  // as fast as credits allow
+  task automatic saturation(int warm_up, int window, output real throughput);
     full_rate();
     links.generate_depth = 12;
     for (int p = 0; p < NUM_PORTS; p++) begin
@@ -958,15 +994,35 @@ module scoter_rtr_tb;
       links.generate_outputs[p] = '1;
       links.credit_delay[p] = 2;
     end
-    wait_cycles(WARM_UP);
+    wait_cycles(warm_up);
     links.window_flits = 0;
     links.window_open = 1'b1;
     wait_cycles(window);
     links.window_open = 1'b0;
     throughput = real'(links.window_flits) / real'(NUM_PORTS * window);
+  endtask
+
+  task automatic run_workload();
+    int window = 3000;
+    real throughput;
+    void'($value$plusargs("window=%d", window));
+
+    // uniform 4-flit packets
+    links.length_choices = '{4};
+    saturation(400, window, throughput);
     $display("FIGURE saturation_throughput %0.3f", throughput);
     if (throughput < 2.8)
       fail($sformatf("saturation throughput %0.3f flits per output per cycle, goal 2.8", throughput));
+    links.stop_traffic();
+    wait_delivered(2000, "uniform workload");
+
+    // equal numbers of 1- and 9-flit packets
+    links.length_choices = '{1, 9};
+    saturation(1500, 6000, throughput);
+    $display("FIGURE saturation_throughput_mix %0.3f", throughput);
+    if (throughput < 2.8)
+      fail($sformatf("saturation throughput with 1- and 9-flit packets %0.3f flits per output per cycle, goal 2.8",
+                     throughput));
   endtask
 
   // Every VC of every port takes flits in bursts of ten fours and a one, so
@@ -1258,6 +1314,40 @@ module scoter_rtr_tb;
     traffic_with_stalls(1200, 20);
   endtask
 
+  // VC 2 of N alone sends back-to-back packets of one length to E, as
+  // fast as its credits allow, so its 40 slots stay full. The window is a
+  // multiple of the period of the output pattern (8 cycles for 4-flit
+  // packets), so a steady rate is counted exactly.
+  task automatic one_vc_packets(int length, real expected);
+    localparam int WARM_UP = 200;
+    localparam int WINDOW = 1200;
+    localparam real TOLERANCE = 0.002;
+    real rate;
+
+    links.length_choices = '{length};
+    links.credit_delay[EAST] = 2;
+    links.generate_vcs[NORTH] = 6'b000100;
+    links.generate_outputs[NORTH] = 6'b000010;
+    links.generate_on[NORTH] = 1'b1;
+    wait_cycles(WARM_UP);
+    links.rate_source = NORTH;
+    links.rate_vc = 2;
+    links.rate_flits = 0;
+    links.window_open = 1'b1;
+    wait_cycles(WINDOW);
+    links.window_open = 1'b0;
+    rate = real'(links.rate_flits) / real'(WINDOW);
+    note($sformatf("one VC alone, %0d-flit packets: %0.3f flits per cycle", length, rate));
+    if (rate < expected - TOLERANCE || rate > expected + TOLERANCE)
+      fail($sformatf("one VC alone sends %0.3f flits per cycle in %0d-flit packets, expected %0.3f", rate, length,
+                     expected));
+    links.stop_traffic();
+    wait_delivered(600, "one VC alone in short packets");
+    links.credit_delay[EAST] = 3;
+    links.generate_vcs[NORTH] = '1;
+    links.generate_outputs[NORTH] = '1;
+  endtask
+
   task automatic run_one_vc();
     localparam int WINDOW = 200;
     real rate;
@@ -1281,6 +1371,10 @@ module scoter_rtr_tb;
     if (links.rate_flits < 2 * WINDOW - 4)
       fail($sformatf("one VC alone sends %0.3f flits per cycle, expected at least 2", rate));
     wait_delivered(600, "one VC alone");
+
+    // one VC alone in back-to-back short packets
+    one_vc_packets(4, 1.5);
+    one_vc_packets(1, 0.5);
 
     // a VC of weight 0 against heavy VCs for one output keeps moving
     set_weight(32'h011111);
@@ -1309,6 +1403,105 @@ module scoter_rtr_tb;
     wait_delivered(2000, "weight 0 load");
     links.packet_bound[CORE][5] = 0;
     set_weight(WEIGHT_DEFAULT);
+  endtask
+
+  // A VC passed over at its output until its age saturates then ranks first,
+  // so its first flit leaves within this many cycles of its arrival.
+  localparam int STARVATION_BOUND = 80;
+
+  // long packets of one input VC to one output
+  function automatic void stream(int source, int vc, int target);
+    links.generate_vcs[source] = 6'(1 << vc);
+    links.generate_outputs[source] = 6'(1 << target);
+    links.generate_on[source] = 1'b1;
+  endfunction
+
+  // wait for the next flit of the watched input VC to leave
+  task automatic wait_watched(int limit, string what, output bit left);
+    int start = cycle;
+    while (links.watch_wait < 0 && cycle - start < limit)
+      @(posedge rclk);
+    if (links.watch_wait < 0)
+      fail($sformatf("%s has not left %0d cycles after it was sent, limit %0d", what, cycle - start,
+                     STARVATION_BOUND));
+    else if (links.watch_wait > STARVATION_BOUND)
+      fail($sformatf("%s left %0d cycles after its arrival, limit %0d", what, links.watch_wait, STARVATION_BOUND));
+    else
+      note($sformatf("%s left %0d cycles after its arrival", what, links.watch_wait));
+    left = links.watch_wait >= 0;
+    links.watch_source = -1;
+  endtask
+
+  task automatic run_starvation();
+    flit_t held_tail;
+    int start;
+    int release_edge;
+    bit left;
+
+    full_rate();
+    links.credit_delay[EAST] = 2;
+    links.length_choices.delete();
+    for (int length = 200; length <= 400; length++)
+      links.length_choices.push_back(length);
+
+    // a single flit behind five streams to E that fill its sub-channels
+    stream(NORTH, 0, EAST);
+    stream(SOUTH, 1, EAST);
+    stream(WEST, 2, EAST);
+    stream(CORE, 3, EAST);
+    stream(LLC, 4, EAST);
+    wait_cycles(400);
+    links.watch_source = CORE;
+    links.watch_vc = 5;
+    links.watch_wait = -1;
+    links.queue_to(CORE, 5, EAST, 1);
+    wait_watched(2000, "1-flit packet of core VC 5 behind five streams", left);
+    links.stop_traffic();
+    wait_delivered(4000, "five streams to E");
+
+    // the tail of a packet that holds E VC 4, sent late into the same streams
+    links.queue_to(LLC, 4, EAST, 4);
+    held_tail = links.source_queue[LLC][4].pop_back();
+    start = cycle;
+    while (links.pending(LLC, 4) != 0 && cycle - start < 100)
+      @(posedge rclk);
+    if (links.packet_owner[EAST][4] != LLC)
+      fail("the first three flits from LLC did not take E VC 4");
+    stream(NORTH, 0, EAST);
+    stream(SOUTH, 1, EAST);
+    stream(WEST, 2, EAST);
+    stream(CORE, 3, EAST);
+    stream(EAST, 5, EAST);
+    links.queue_to(NORTH, 4, EAST, 4);
+    wait_cycles(400);
+    links.watch_source = LLC;
+    links.watch_vc = 4;
+    links.watch_wait = -1;
+    links.source_queue[LLC][4].push_back(held_tail);
+    wait_watched(2000, "tail from LLC holding E VC 4", left);
+
+    // N VC 4 then takes the freed output VC
+    if (left) begin
+      release_edge = links.watch_edge;
+      links.watch_source = NORTH;
+      links.watch_vc = 4;
+      links.watch_wait = -1;
+      while (links.watch_wait < 0 && cycle - release_edge < 4 * STARVATION_BOUND)
+        @(posedge rclk);
+      if (links.watch_wait < 0 || links.watch_edge - release_edge > STARVATION_BOUND)
+        fail($sformatf("the head of N VC 4 waits over %0d cycles after the tail from LLC freed E VC 4",
+                       STARVATION_BOUND));
+      else
+        note($sformatf("head of N VC 4 left %0d cycles after the tail from LLC", links.watch_edge - release_edge));
+      links.watch_source = -1;
+    end
+    links.stop_traffic();
+    wait_delivered(4000, "streams to E");
+    links.credit_delay[EAST] = 3;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      links.generate_vcs[p] = '1;
+      links.generate_outputs[p] = '1;
+    end
   endtask
 
   task automatic run_blocking();
@@ -1360,6 +1553,8 @@ module scoter_rtr_tb;
     links.withhold[NORTH][1] = 1'b0;
     links.stop_traffic();
     wait_delivered(1500, "released VCs");
+
+    run_starvation();
   endtask
 
   // main sequence
@@ -1372,6 +1567,10 @@ module scoter_rtr_tb;
       "routes", "latency", "workload", "bank": begin
         tile_x = 3'd3;
         tile_y = 3'd4;
+      end
+      "onevc": begin
+        tile_x = 3'd3;
+        tile_y = 3'd3;
       end
       default: begin
         tile_x = 3'(1 + random_below(6));

@@ -96,6 +96,10 @@ package scoter_tb_pkg;
     int rate_source;
     int rate_vc;
     longint rate_flits;
+    int watch_source;
+    int watch_vc;
+    int watch_wait;
+    int watch_edge;
 
     // traffic generator
     bit generate_on [NUM_PORTS];
@@ -125,6 +129,10 @@ package scoter_tb_pkg;
       rate_source = -1;
       rate_vc = -1;
       rate_flits = 0;
+      watch_source = -1;
+      watch_vc = -1;
+      watch_wait = -1;
+      watch_edge = -1;
       generate_depth = 16;
       length_choices = '{4};
       source_queue = new[NUM_PORTS];
@@ -549,6 +557,10 @@ package scoter_tb_pkg;
         trace[port].push_back('{source: 3'(source), vc: 3'(vc), head: want.head});
       if (rate_source == source && rate_vc == vc && window_open)
         rate_flits++;
+      if (watch_source == source && watch_vc == vc && watch_wait < 0) begin
+        watch_wait = cycle - int'(want.arrival);
+        watch_edge = cycle;
+      end
 
       if (want.head) begin
         if (first_head_source[port][vc] < 0)
