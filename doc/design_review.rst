@@ -238,7 +238,8 @@ plusargs (see the verification plan).
      - Between two saturated keys the first input after the output VC's last
        owner goes first (KC step 1); the allocator keeps the input that last
        took each output VC with a head.
-     - ``+test=starve_turn``; the model (input 5 leaves at edge 387)
+     - ``+test=blocking`` (the turn case); the model (input 5 leaves at
+       edge 387)
    * - P-2
      - A bound counted from a flit's arrival fails for a flit that waits
        behind earlier packets of its own VC: five 1-flit packets of one VC
@@ -246,14 +247,16 @@ plusargs (see the verification plan).
      - medium
      - The bound counts from the latest of the arrival, the VC's previous
        lane read and the release of the output VC by another packet.
-     - ``+test=starve_stream``, ``+test=starve_lock``
+     - the specification, section "Request unit"; ``+test=blocking`` holds
+       the bound in the stream and late-tail cases, where the arrival is the
+       latest of the three edges, and does not run this case
    * - P-3
      - Another input's packet takes the free output VC first and then
        stalls on its tail, so the VC's wait runs past 80 cycles from its
        arrival (124 cycles in the model).
      - medium
      - As P-2: the release of the output VC starts the count.
-     - ``+test=starve_lock``
+     - the specification, section "Request unit"; not run in the testbench
    * - P-4
      - The bound's condition "no other VC at the output has a saturated age"
        also excludes saturated VCs that are no candidate or have no
