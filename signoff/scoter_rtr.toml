@@ -81,5 +81,5 @@ reason = "counter read data and error, held on rclk from the acknowledge until t
 # [power] below is written by flow/scoter_rtr/pdn.tcl (build/scoter_rtr/power_sources.toml):
 # three source points on each M9 strap piece under a bump pad.
 [power]
-sources.VDD = [["M9", 21.000, 11.500], ["M9", 21.000, 17.500], ["M9", 21.000, 23.500], ["M9", 13.000, 11.500], ["M9", 13.000, 17.500], ["M9", 13.000, 23.500], ["M9", 21.000, 81.500], ["M9", 21.000, 87.500], ["M9", 21.000, 93.500], ["M9", 13.000, 81.500], ["M9", 13.000, 87.500], ["M9", 13.000, 93.500], ["M9", 21.000, 151.500], ["M9", 21.000, 157.500], ["M9", 21.000, 163.500], ["M9", 13.000, 151.500], ["M9", 13.000, 157.500], ["M9", 13.000, 163.500], ["M9", 21.000, 221.500], ["M9", 21.000, 227.500], ["M9", 21.000, 233.500], ["M9", 13.000, 221.500], ["M9", 13.000, 227.500], ["M9", 13.000, 233.500], ["M9", 21.000, 291.500], ["M9", 21.000, 297.500], ["M9", 21.000, 303.500], ["M9", 13.000, 291.500], ["M9", 13.000, 297.500], ["M9", 13.000, 303.500], ["M9", 21.000, 361.500], ["M9", 21.000, 367.500], ["M9", 21.000, 373.500], ["M9", 13.000, 361.500], ["M9", 13.000, 367.500], ["M9", 13.000, 373.500], ["M9", 21.000, 431.500], ["M9", 21.000, 437.500], ["M9", 21.000, 443.500], ["M9", 13.000, 431.500], ["M9", 13.000, 437.500], ["M9", 13.000, 443.500], ["M9", 61.000, 46.500], ["M9", 61.000, 52.500], ["M9", 61.000, 58.500], ["M9", 53.000, 46.500], ["M9", 53.000, 52.500], ["M9", 53.000, 58.500], ["M9", 45.000, 46.500], ["M9", 45.000, 52.500], ["M9", 45.000, 58.500], ["M9", 61.000, 116.500], ["M9", 61.000, 122.500], ["M9", 61.000, 128.500], ["M9", 53.000, 116.500], ["M9", 53.000, 122.500], ["M9", 53.000, 128.500], ["M9", 45.000, 116.500], ["M9", 45.000, 122.500], ["M9", 45.000, 128.500], ["M9", 61.000, 186.500], ["M9", 61.000, 192.500], ["M9", 61.000, 198.500], ["M9", 53.000, 186.500], ["M9", 53.000, 192.500], ["M9", 53.000, 198.500], ["M9", 45.000, 186.500], ["M9", 45.000, 192.500], ["M9", 45.000, 198.500], ["M9", 61.000, 256.500], ["M9", 61.000, 262.500], ["M9", 61.000, 268.500], ["M9", 53.000, 256.500], ["M9", 53.000, 262.500], ["M9", 53.000, 268.500], ["M9", 45.000, 256.500], ["M9", 45.000, 262.500], ["M9", 45.000, 268.500], ["M9", 61.000, 326.500], ["M9", 61.000, 332.500], ["M9", 61.000, 338.500], ["M9", 53.000, 326.500], ["M9", 53.000, 332.500], ["M9", 53.000, 338.500], ["M9", 45.000, 326.500], ["M9", 45.000, 332.500], ["M9", 45.000, 338.500], ["M9", 61.000, 396.500], ["M9", 61.000, 402.500], ["M9", 61.000, 408.500], ["M9", 53.000, 396.500], ["M9", 53.000, 402.500], ["M9", 53.000, 408.500], ["M9", 45.000, 396.500], ["M9", 45.000, 402.500], ["M9", 45.000, 408.500], ["M9", 93.000, 11.500], ["M9", 93.000, 17.500], ["M9", 93.000, 23.500], ["M9", 85.000, 11.500], ["M9", 85.000, 17.500], ["M9", 85.000, 23.500], ["M9", 93.000, 81.500], ["M9", 93.000, 87.500], ["M9", 93.000, 93.500], ["M9", 85.000, 81.500], ["M9", 85.000, 87.500], ["M9", 85.000, 93.500], ["M9", 93.000, 151.500], ["M9", 93.000, 157.500], ["M9", 93.000, 163.500], ["M9", 85.000, 151.500], ["M9", 85.000, 157.500], ["M9", 85.000, 163.500], ["M9", 93.000, 221.500], ["M9", 93.000, 227.500], ["M9", 93.000, 233.500], ["M9", 85.000, 221.500], ["M9", 85.000, 227.500], ["M9", 85.000, 233.500], ["M9", 93.000, 291.500], ["M9", 93.000, 297.500], ["M9", 93.000, 303.500], ["M9", 85.000, 291.500], ["M9", 85.000, 297.500], ["M9", 85.000, 303.500], ["M9", 93.000, 361.500], ["M9", 93.000, 367.500], ["M9", 93.000, 373.500], ["M9", 85.000, 361.500], ["M9", 85.000, 367.500], ["M9", 85.000, 373.500], ["M9", 93.000, 431.500], ["M9", 93.000, 437.500], ["M9", 93.000, 443.500], ["M9", 85.000, 431.500], ["M9", 85.000, 437.500], ["M9", 85.000, 443.500], ["M9", 125.000, 46.500], ["M9", 125.000, 52.500], ["M9", 125.000, 58.500], ["M9", 117.000, 46.500], ["M9", 117.000, 52.500], ["M9", 117.000, 58.500], ["M9", 125.000, 116.500], ["M9", 125.000, 122.500], ["M9", 125.000, 128.500], ["M9", 117.000, 116.500], ["M9", 117.000, 122.500], ["M9", 117.000, 128.500], ["M9", 125.000, 186.500], ["M9", 125.000, 192.500], ["M9", 125.000, 198.500], ["M9", 117.000, 186.500], ["M9", 117.000, 192.500], ["M9", 117.000, 198.500], ["M9", 125.000, 256.500], ["M9", 125.000, 262.500], ["M9", 125.000, 268.500], ["M9", 117.000, 256.500], ["M9", 117.000, 262.500], ["M9", 117.000, 268.500], ["M9", 125.000, 326.500], ["M9", 125.000, 332.500], ["M9", 125.000, 338.500], ["M9", 117.000, 326.500], ["M9", 117.000, 332.500], ["M9", 117.000, 338.500], ["M9", 125.000, 396.500], ["M9", 125.000, 402.500], ["M9", 125.000, 408.500], ["M9", 117.000, 396.500], ["M9", 117.000, 402.500], ["M9", 117.000, 408.500], ["M9", 165.000, 11.500], ["M9", 165.000, 17.500], ["M9", 165.000, 23.500], ["M9", 157.000, 11.500], ["M9", 157.000, 17.500], ["M9", 157.000, 23.500], ["M9", 149.000, 11.500], ["M9", 149.000, 17.500], ["M9", 149.000, 23.500], ["M9", 165.000, 81.500], ["M9", 165.000, 87.500], ["M9", 165.000, 93.500], ["M9", 157.000, 81.500], ["M9", 157.000, 87.500], ["M9", 157.000, 93.500], ["M9", 149.000, 81.500], ["M9", 149.000, 87.500], ["M9", 149.000, 93.500], ["M9", 165.000, 151.500], ["M9", 165.000, 157.500], ["M9", 165.000, 163.500], ["M9", 157.000, 151.500], ["M9", 157.000, 157.500], ["M9", 157.000, 163.500], ["M9", 149.000, 151.500], ["M9", 149.000, 157.500], ["M9", 149.000, 163.500], ["M9", 165.000, 221.500], ["M9", 165.000, 227.500], ["M9", 165.000, 233.500], ["M9", 157.000, 221.500], ["M9", 157.000, 227.500], ["M9", 157.000, 233.500], ["M9", 149.000, 221.500], ["M9", 149.000, 227.500], ["M9", 149.000, 233.500], ["M9", 165.000, 291.500], ["M9", 165.000, 297.500], ["M9", 165.000, 303.500], ["M9", 157.000, 291.500], ["M9", 157.000, 297.500], ["M9", 157.000, 303.500], ["M9", 149.000, 291.500], ["M9", 149.000, 297.500], ["M9", 149.000, 303.500], ["M9", 165.000, 361.500], ["M9", 165.000, 367.500], ["M9", 165.000, 373.500], ["M9", 157.000, 361.500], ["M9", 157.000, 367.500], ["M9", 157.000, 373.500], ["M9", 149.000, 361.500], ["M9", 149.000, 367.500], ["M9", 149.000, 373.500], ["M9", 165.000, 431.500], ["M9", 165.000, 437.500], ["M9", 165.000, 443.500], ["M9", 157.000, 431.500], ["M9", 157.000, 437.500], ["M9", 157.000, 443.500], ["M9", 149.000, 431.500], ["M9", 149.000, 437.500], ["M9", 149.000, 443.500], ["M9", 197.000, 46.500], ["M9", 197.000, 52.500], ["M9", 197.000, 58.500], ["M9", 189.000, 46.500], ["M9", 189.000, 52.500], ["M9", 189.000, 58.500], ["M9", 197.000, 116.500], ["M9", 197.000, 122.500], ["M9", 197.000, 128.500], ["M9", 189.000, 116.500], ["M9", 189.000, 122.500], ["M9", 189.000, 128.500], ["M9", 197.000, 186.500], ["M9", 197.000, 192.500], ["M9", 197.000, 198.500], ["M9", 189.000, 186.500], ["M9", 189.000, 192.500], ["M9", 189.000, 198.500], ["M9", 197.000, 256.500], ["M9", 197.000, 262.500], ["M9", 197.000, 268.500], ["M9", 189.000, 256.500], ["M9", 189.000, 262.500], ["M9", 189.000, 268.500], ["M9", 197.000, 326.500], ["M9", 197.000, 332.500], ["M9", 197.000, 338.500], ["M9", 189.000, 326.500], ["M9", 189.000, 332.500], ["M9", 189.000, 338.500], ["M9", 197.000, 396.500], ["M9", 197.000, 402.500], ["M9", 197.000, 408.500], ["M9", 189.000, 396.500], ["M9", 189.000, 402.500], ["M9", 189.000, 408.500], ["M9", 229.000, 11.500], ["M9", 229.000, 17.500], ["M9", 229.000, 23.500], ["M9", 221.000, 11.500], ["M9", 221.000, 17.500], ["M9", 221.000, 23.500], ["M9", 229.000, 81.500], ["M9", 229.000, 87.500], ["M9", 229.000, 93.500], ["M9", 221.000, 81.500], ["M9", 221.000, 87.500], ["M9", 221.000, 93.500], ["M9", 229.000, 151.500], ["M9", 229.000, 157.500], ["M9", 229.000, 163.500], ["M9", 221.000, 151.500], ["M9", 221.000, 157.500], ["M9", 221.000, 163.500], ["M9", 229.000, 221.500], ["M9", 229.000, 227.500], ["M9", 229.000, 233.500], ["M9", 221.000, 221.500], ["M9", 221.000, 227.500], ["M9", 221.000, 233.500], ["M9", 269.000, 46.500], ["M9", 269.000, 52.500], ["M9", 269.000, 58.500], ["M9", 261.000, 46.500], ["M9", 261.000, 52.500], ["M9", 261.000, 58.500], ["M9", 269.000, 116.500], ["M9", 269.000, 122.500], ["M9", 269.000, 128.500], ["M9", 261.000, 116.500], ["M9", 261.000, 122.500], ["M9", 261.000, 128.500], ["M9", 269.000, 186.500], ["M9", 269.000, 192.500], ["M9", 269.000, 198.500], ["M9", 261.000, 186.500], ["M9", 261.000, 192.500], ["M9", 261.000, 198.500], ["M9", 301.000, 11.500], ["M9", 301.000, 17.500], ["M9", 301.000, 23.500], ["M9", 293.000, 11.500], ["M9", 293.000, 17.500], ["M9", 293.000, 23.500], ["M9", 301.000, 81.500], ["M9", 301.000, 87.500], ["M9", 301.000, 93.500], ["M9", 293.000, 81.500], ["M9", 293.000, 87.500], ["M9", 293.000, 93.500], ["M9", 301.000, 151.500], ["M9", 301.000, 157.500], ["M9", 301.000, 163.500], ["M9", 293.000, 151.500], ["M9", 293.000, 157.500], ["M9", 293.000, 163.500], ["M9", 301.000, 221.500], ["M9", 301.000, 227.500], ["M9", 301.000, 233.500], ["M9", 293.000, 221.500], ["M9", 293.000, 227.500], ["M9", 293.000, 233.500], ["M9", 341.000, 46.500], ["M9", 341.000, 52.500], ["M9", 341.000, 58.500], ["M9", 333.000, 46.500], ["M9", 333.000, 52.500], ["M9", 333.000, 58.500], ["M9", 325.000, 46.500], ["M9", 325.000, 52.500], ["M9", 325.000, 58.500], ["M9", 341.000, 116.500], ["M9", 341.000, 122.500], ["M9", 341.000, 128.500], ["M9", 333.000, 116.500], ["M9", 333.000, 122.500], ["M9", 333.000, 128.500], ["M9", 325.000, 116.500], ["M9", 325.000, 122.500], ["M9", 325.000, 128.500], ["M9", 341.000, 186.500], ["M9", 341.000, 192.500], ["M9", 341.000, 198.500], ["M9", 333.000, 186.500], ["M9", 333.000, 192.500], ["M9", 333.000, 198.500], ["M9", 325.000, 186.500], ["M9", 325.000, 192.500], ["M9", 325.000, 198.500], ["M9", 373.000, 11.500], ["M9", 373.000, 17.500], ["M9", 373.000, 23.500], ["M9", 365.000, 11.500], ["M9", 365.000, 17.500], ["M9", 365.000, 23.500], ["M9", 373.000, 81.500], ["M9", 373.000, 87.500], ["M9", 373.000, 93.500], ["M9", 365.000, 81.500], ["M9", 365.000, 87.500], ["M9", 365.000, 93.500], ["M9", 373.000, 151.500], ["M9", 373.000, 157.500], ["M9", 373.000, 163.500], ["M9", 365.000, 151.500], ["M9", 365.000, 157.500], ["M9", 365.000, 163.500], ["M9", 373.000, 221.500], ["M9", 373.000, 227.500], ["M9", 373.000, 233.500], ["M9", 365.000, 221.500], ["M9", 365.000, 227.500], ["M9", 365.000, 233.500], ["M9", 405.000, 46.500], ["M9", 405.000, 52.500], ["M9", 405.000, 58.500], ["M9", 397.000, 46.500], ["M9", 397.000, 52.500], ["M9", 397.000, 58.500], ["M9", 405.000, 116.500], ["M9", 405.000, 122.500], ["M9", 405.000, 128.500], ["M9", 397.000, 116.500], ["M9", 397.000, 122.500], ["M9", 397.000, 128.500], ["M9", 405.000, 186.500], ["M9", 405.000, 192.500], ["M9", 405.000, 198.500], ["M9", 397.000, 186.500], ["M9", 397.000, 192.500], ["M9", 397.000, 198.500]]
-sources.VSS = [["M9", 25.000, 46.500], ["M9", 25.000, 52.500], ["M9", 25.000, 58.500], ["M9", 17.000, 46.500], ["M9", 17.000, 52.500], ["M9", 17.000, 58.500], ["M9", 9.000, 46.500], ["M9", 9.000, 52.500], ["M9", 9.000, 58.500], ["M9", 25.000, 116.500], ["M9", 25.000, 122.500], ["M9", 25.000, 128.500], ["M9", 17.000, 116.500], ["M9", 17.000, 122.500], ["M9", 17.000, 128.500], ["M9", 9.000, 116.500], ["M9", 9.000, 122.500], ["M9", 9.000, 128.500], ["M9", 25.000, 186.500], ["M9", 25.000, 192.500], ["M9", 25.000, 198.500], ["M9", 17.000, 186.500], ["M9", 17.000, 192.500], ["M9", 17.000, 198.500], ["M9", 9.000, 186.500], ["M9", 9.000, 192.500], ["M9", 9.000, 198.500], ["M9", 25.000, 256.500], ["M9", 25.000, 262.500], ["M9", 25.000, 268.500], ["M9", 17.000, 256.500], ["M9", 17.000, 262.500], ["M9", 17.000, 268.500], ["M9", 9.000, 256.500], ["M9", 9.000, 262.500], ["M9", 9.000, 268.500], ["M9", 25.000, 326.500], ["M9", 25.000, 332.500], ["M9", 25.000, 338.500], ["M9", 17.000, 326.500], ["M9", 17.000, 332.500], ["M9", 17.000, 338.500], ["M9", 9.000, 326.500], ["M9", 9.000, 332.500], ["M9", 9.000, 338.500], ["M9", 25.000, 396.500], ["M9", 25.000, 402.500], ["M9", 25.000, 408.500], ["M9", 17.000, 396.500], ["M9", 17.000, 402.500], ["M9", 17.000, 408.500], ["M9", 9.000, 396.500], ["M9", 9.000, 402.500], ["M9", 9.000, 408.500], ["M9", 57.000, 11.500], ["M9", 57.000, 17.500], ["M9", 57.000, 23.500], ["M9", 49.000, 11.500], ["M9", 49.000, 17.500], ["M9", 49.000, 23.500], ["M9", 57.000, 81.500], ["M9", 57.000, 87.500], ["M9", 57.000, 93.500], ["M9", 49.000, 81.500], ["M9", 49.000, 87.500], ["M9", 49.000, 93.500], ["M9", 57.000, 151.500], ["M9", 57.000, 157.500], ["M9", 57.000, 163.500], ["M9", 49.000, 151.500], ["M9", 49.000, 157.500], ["M9", 49.000, 163.500], ["M9", 57.000, 221.500], ["M9", 57.000, 227.500], ["M9", 57.000, 233.500], ["M9", 49.000, 221.500], ["M9", 49.000, 227.500], ["M9", 49.000, 233.500], ["M9", 57.000, 291.500], ["M9", 57.000, 297.500], ["M9", 57.000, 303.500], ["M9", 49.000, 291.500], ["M9", 49.000, 297.500], ["M9", 49.000, 303.500], ["M9", 57.000, 361.500], ["M9", 57.000, 367.500], ["M9", 57.000, 373.500], ["M9", 49.000, 361.500], ["M9", 49.000, 367.500], ["M9", 49.000, 373.500], ["M9", 57.000, 431.500], ["M9", 57.000, 437.500], ["M9", 57.000, 443.500], ["M9", 49.000, 431.500], ["M9", 49.000, 437.500], ["M9", 49.000, 443.500], ["M9", 89.000, 46.500], ["M9", 89.000, 52.500], ["M9", 89.000, 58.500], ["M9", 81.000, 46.500], ["M9", 81.000, 52.500], ["M9", 81.000, 58.500], ["M9", 89.000, 116.500], ["M9", 89.000, 122.500], ["M9", 89.000, 128.500], ["M9", 81.000, 116.500], ["M9", 81.000, 122.500], ["M9", 81.000, 128.500], ["M9", 89.000, 186.500], ["M9", 89.000, 192.500], ["M9", 89.000, 198.500], ["M9", 81.000, 186.500], ["M9", 81.000, 192.500], ["M9", 81.000, 198.500], ["M9", 89.000, 256.500], ["M9", 89.000, 262.500], ["M9", 89.000, 268.500], ["M9", 81.000, 256.500], ["M9", 81.000, 262.500], ["M9", 81.000, 268.500], ["M9", 89.000, 326.500], ["M9", 89.000, 332.500], ["M9", 89.000, 338.500], ["M9", 81.000, 326.500], ["M9", 81.000, 332.500], ["M9", 81.000, 338.500], ["M9", 89.000, 396.500], ["M9", 89.000, 402.500], ["M9", 89.000, 408.500], ["M9", 81.000, 396.500], ["M9", 81.000, 402.500], ["M9", 81.000, 408.500], ["M9", 129.000, 11.500], ["M9", 129.000, 17.500], ["M9", 129.000, 23.500], ["M9", 121.000, 11.500], ["M9", 121.000, 17.500], ["M9", 121.000, 23.500], ["M9", 129.000, 81.500], ["M9", 129.000, 87.500], ["M9", 129.000, 93.500], ["M9", 121.000, 81.500], ["M9", 121.000, 87.500], ["M9", 121.000, 93.500], ["M9", 129.000, 151.500], ["M9", 129.000, 157.500], ["M9", 129.000, 163.500], ["M9", 121.000, 151.500], ["M9", 121.000, 157.500], ["M9", 121.000, 163.500], ["M9", 129.000, 221.500], ["M9", 129.000, 227.500], ["M9", 129.000, 233.500], ["M9", 121.000, 221.500], ["M9", 121.000, 227.500], ["M9", 121.000, 233.500], ["M9", 129.000, 291.500], ["M9", 129.000, 297.500], ["M9", 129.000, 303.500], ["M9", 121.000, 291.500], ["M9", 121.000, 297.500], ["M9", 121.000, 303.500], ["M9", 129.000, 361.500], ["M9", 129.000, 367.500], ["M9", 129.000, 373.500], ["M9", 121.000, 361.500], ["M9", 121.000, 367.500], ["M9", 121.000, 373.500], ["M9", 129.000, 431.500], ["M9", 129.000, 437.500], ["M9", 129.000, 443.500], ["M9", 121.000, 431.500], ["M9", 121.000, 437.500], ["M9", 121.000, 443.500], ["M9", 161.000, 46.500], ["M9", 161.000, 52.500], ["M9", 161.000, 58.500], ["M9", 153.000, 46.500], ["M9", 153.000, 52.500], ["M9", 153.000, 58.500], ["M9", 161.000, 116.500], ["M9", 161.000, 122.500], ["M9", 161.000, 128.500], ["M9", 153.000, 116.500], ["M9", 153.000, 122.500], ["M9", 153.000, 128.500], ["M9", 161.000, 186.500], ["M9", 161.000, 192.500], ["M9", 161.000, 198.500], ["M9", 153.000, 186.500], ["M9", 153.000, 192.500], ["M9", 153.000, 198.500], ["M9", 161.000, 256.500], ["M9", 161.000, 262.500], ["M9", 161.000, 268.500], ["M9", 153.000, 256.500], ["M9", 153.000, 262.500], ["M9", 153.000, 268.500], ["M9", 161.000, 326.500], ["M9", 161.000, 332.500], ["M9", 161.000, 338.500], ["M9", 153.000, 326.500], ["M9", 153.000, 332.500], ["M9", 153.000, 338.500], ["M9", 161.000, 396.500], ["M9", 161.000, 402.500], ["M9", 161.000, 408.500], ["M9", 153.000, 396.500], ["M9", 153.000, 402.500], ["M9", 153.000, 408.500], ["M9", 201.000, 11.500], ["M9", 201.000, 17.500], ["M9", 201.000, 23.500], ["M9", 193.000, 11.500], ["M9", 193.000, 17.500], ["M9", 193.000, 23.500], ["M9", 185.000, 11.500], ["M9", 185.000, 17.500], ["M9", 185.000, 23.500], ["M9", 201.000, 81.500], ["M9", 201.000, 87.500], ["M9", 201.000, 93.500], ["M9", 193.000, 81.500], ["M9", 193.000, 87.500], ["M9", 193.000, 93.500], ["M9", 185.000, 81.500], ["M9", 185.000, 87.500], ["M9", 185.000, 93.500], ["M9", 201.000, 151.500], ["M9", 201.000, 157.500], ["M9", 201.000, 163.500], ["M9", 193.000, 151.500], ["M9", 193.000, 157.500], ["M9", 193.000, 163.500], ["M9", 185.000, 151.500], ["M9", 185.000, 157.500], ["M9", 185.000, 163.500], ["M9", 201.000, 221.500], ["M9", 201.000, 227.500], ["M9", 201.000, 233.500], ["M9", 193.000, 221.500], ["M9", 193.000, 227.500], ["M9", 193.000, 233.500], ["M9", 185.000, 221.500], ["M9", 185.000, 227.500], ["M9", 185.000, 233.500], ["M9", 201.000, 291.500], ["M9", 201.000, 297.500], ["M9", 201.000, 303.500], ["M9", 193.000, 291.500], ["M9", 193.000, 297.500], ["M9", 193.000, 303.500], ["M9", 185.000, 291.500], ["M9", 185.000, 297.500], ["M9", 185.000, 303.500], ["M9", 201.000, 361.500], ["M9", 201.000, 367.500], ["M9", 201.000, 373.500], ["M9", 193.000, 361.500], ["M9", 193.000, 367.500], ["M9", 193.000, 373.500], ["M9", 185.000, 361.500], ["M9", 185.000, 367.500], ["M9", 185.000, 373.500], ["M9", 201.000, 431.500], ["M9", 201.000, 437.500], ["M9", 201.000, 443.500], ["M9", 193.000, 431.500], ["M9", 193.000, 437.500], ["M9", 193.000, 443.500], ["M9", 185.000, 431.500], ["M9", 185.000, 437.500], ["M9", 185.000, 443.500], ["M9", 233.000, 46.500], ["M9", 233.000, 52.500], ["M9", 233.000, 58.500], ["M9", 225.000, 46.500], ["M9", 225.000, 52.500], ["M9", 225.000, 58.500], ["M9", 233.000, 116.500], ["M9", 233.000, 122.500], ["M9", 233.000, 128.500], ["M9", 225.000, 116.500], ["M9", 225.000, 122.500], ["M9", 225.000, 128.500], ["M9", 233.000, 186.500], ["M9", 233.000, 192.500], ["M9", 233.000, 198.500], ["M9", 225.000, 186.500], ["M9", 225.000, 192.500], ["M9", 225.000, 198.500], ["M9", 265.000, 11.500], ["M9", 265.000, 17.500], ["M9", 265.000, 23.500], ["M9", 257.000, 11.500], ["M9", 257.000, 17.500], ["M9", 257.000, 23.500], ["M9", 265.000, 81.500], ["M9", 265.000, 87.500], ["M9", 265.000, 93.500], ["M9", 257.000, 81.500], ["M9", 257.000, 87.500], ["M9", 257.000, 93.500], ["M9", 265.000, 151.500], ["M9", 265.000, 157.500], ["M9", 265.000, 163.500], ["M9", 257.000, 151.500], ["M9", 257.000, 157.500], ["M9", 257.000, 163.500], ["M9", 265.000, 221.500], ["M9", 265.000, 227.500], ["M9", 265.000, 233.500], ["M9", 257.000, 221.500], ["M9", 257.000, 227.500], ["M9", 257.000, 233.500], ["M9", 305.000, 46.500], ["M9", 305.000, 52.500], ["M9", 305.000, 58.500], ["M9", 297.000, 46.500], ["M9", 297.000, 52.500], ["M9", 297.000, 58.500], ["M9", 289.000, 46.500], ["M9", 289.000, 52.500], ["M9", 289.000, 58.500], ["M9", 305.000, 116.500], ["M9", 305.000, 122.500], ["M9", 305.000, 128.500], ["M9", 297.000, 116.500], ["M9", 297.000, 122.500], ["M9", 297.000, 128.500], ["M9", 289.000, 116.500], ["M9", 289.000, 122.500], ["M9", 289.000, 128.500], ["M9", 305.000, 186.500], ["M9", 305.000, 192.500], ["M9", 305.000, 198.500], ["M9", 297.000, 186.500], ["M9", 297.000, 192.500], ["M9", 297.000, 198.500], ["M9", 289.000, 186.500], ["M9", 289.000, 192.500], ["M9", 289.000, 198.500], ["M9", 337.000, 11.500], ["M9", 337.000, 17.500], ["M9", 337.000, 23.500], ["M9", 329.000, 11.500], ["M9", 329.000, 17.500], ["M9", 329.000, 23.500], ["M9", 337.000, 81.500], ["M9", 337.000, 87.500], ["M9", 337.000, 93.500], ["M9", 329.000, 81.500], ["M9", 329.000, 87.500], ["M9", 329.000, 93.500], ["M9", 337.000, 151.500], ["M9", 337.000, 157.500], ["M9", 337.000, 163.500], ["M9", 329.000, 151.500], ["M9", 329.000, 157.500], ["M9", 329.000, 163.500], ["M9", 337.000, 221.500], ["M9", 337.000, 227.500], ["M9", 337.000, 233.500], ["M9", 329.000, 221.500], ["M9", 329.000, 227.500], ["M9", 329.000, 233.500], ["M9", 369.000, 46.500], ["M9", 369.000, 52.500], ["M9", 369.000, 58.500], ["M9", 361.000, 46.500], ["M9", 361.000, 52.500], ["M9", 361.000, 58.500], ["M9", 369.000, 116.500], ["M9", 369.000, 122.500], ["M9", 369.000, 128.500], ["M9", 361.000, 116.500], ["M9", 361.000, 122.500], ["M9", 361.000, 128.500], ["M9", 369.000, 186.500], ["M9", 369.000, 192.500], ["M9", 369.000, 198.500], ["M9", 361.000, 186.500], ["M9", 361.000, 192.500], ["M9", 361.000, 198.500], ["M9", 409.000, 11.500], ["M9", 409.000, 17.500], ["M9", 409.000, 23.500], ["M9", 401.000, 11.500], ["M9", 401.000, 17.500], ["M9", 401.000, 23.500], ["M9", 409.000, 81.500], ["M9", 409.000, 87.500], ["M9", 409.000, 93.500], ["M9", 401.000, 81.500], ["M9", 401.000, 87.500], ["M9", 401.000, 93.500], ["M9", 409.000, 151.500], ["M9", 409.000, 157.500], ["M9", 409.000, 163.500], ["M9", 401.000, 151.500], ["M9", 401.000, 157.500], ["M9", 401.000, 163.500], ["M9", 409.000, 221.500], ["M9", 409.000, 227.500], ["M9", 409.000, 233.500], ["M9", 401.000, 221.500], ["M9", 401.000, 227.500], ["M9", 401.000, 233.500]]
+sources.VDD = [["M9", 21.000, 11.500], ["M9", 21.000, 17.500], ["M9", 21.000, 23.500], ["M9", 13.000, 11.500], ["M9", 13.000, 17.500], ["M9", 13.000, 23.500], ["M9", 21.000, 78.683], ["M9", 21.000, 84.683], ["M9", 21.000, 90.683], ["M9", 13.000, 78.683], ["M9", 13.000, 84.683], ["M9", 13.000, 90.683], ["M9", 21.000, 145.866], ["M9", 21.000, 151.866], ["M9", 21.000, 157.866], ["M9", 13.000, 145.866], ["M9", 13.000, 151.866], ["M9", 13.000, 157.866], ["M9", 21.000, 213.049], ["M9", 21.000, 219.049], ["M9", 21.000, 225.049], ["M9", 13.000, 213.049], ["M9", 13.000, 219.049], ["M9", 13.000, 225.049], ["M9", 21.000, 280.232], ["M9", 21.000, 286.232], ["M9", 21.000, 292.232], ["M9", 13.000, 280.232], ["M9", 13.000, 286.232], ["M9", 13.000, 292.232], ["M9", 21.000, 347.415], ["M9", 21.000, 353.415], ["M9", 21.000, 359.415], ["M9", 13.000, 347.415], ["M9", 13.000, 353.415], ["M9", 13.000, 359.415], ["M9", 21.000, 414.598], ["M9", 21.000, 420.598], ["M9", 21.000, 426.598], ["M9", 13.000, 414.598], ["M9", 13.000, 420.598], ["M9", 13.000, 426.598], ["M9", 53.000, 45.092], ["M9", 53.000, 51.092], ["M9", 53.000, 57.092], ["M9", 45.000, 45.092], ["M9", 45.000, 51.092], ["M9", 45.000, 57.092], ["M9", 53.000, 112.275], ["M9", 53.000, 118.275], ["M9", 53.000, 124.275], ["M9", 45.000, 112.275], ["M9", 45.000, 118.275], ["M9", 45.000, 124.275], ["M9", 53.000, 179.458], ["M9", 53.000, 185.458], ["M9", 53.000, 191.458], ["M9", 45.000, 179.458], ["M9", 45.000, 185.458], ["M9", 45.000, 191.458], ["M9", 53.000, 246.641], ["M9", 53.000, 252.641], ["M9", 53.000, 258.641], ["M9", 45.000, 246.641], ["M9", 45.000, 252.641], ["M9", 45.000, 258.641], ["M9", 53.000, 313.824], ["M9", 53.000, 319.824], ["M9", 53.000, 325.824], ["M9", 45.000, 313.824], ["M9", 45.000, 319.824], ["M9", 45.000, 325.824], ["M9", 53.000, 381.007], ["M9", 53.000, 387.007], ["M9", 53.000, 393.007], ["M9", 45.000, 381.007], ["M9", 45.000, 387.007], ["M9", 45.000, 393.007], ["M9", 53.000, 448.190], ["M9", 53.000, 454.190], ["M9", 53.000, 460.190], ["M9", 45.000, 448.190], ["M9", 45.000, 454.190], ["M9", 45.000, 460.190], ["M9", 93.000, 11.500], ["M9", 93.000, 17.500], ["M9", 93.000, 23.500], ["M9", 85.000, 11.500], ["M9", 85.000, 17.500], ["M9", 85.000, 23.500], ["M9", 77.000, 11.500], ["M9", 77.000, 17.500], ["M9", 77.000, 23.500], ["M9", 93.000, 78.683], ["M9", 93.000, 84.683], ["M9", 93.000, 90.683], ["M9", 85.000, 78.683], ["M9", 85.000, 84.683], ["M9", 85.000, 90.683], ["M9", 77.000, 78.683], ["M9", 77.000, 84.683], ["M9", 77.000, 90.683], ["M9", 93.000, 145.866], ["M9", 93.000, 151.866], ["M9", 93.000, 157.866], ["M9", 85.000, 145.866], ["M9", 85.000, 151.866], ["M9", 85.000, 157.866], ["M9", 77.000, 145.866], ["M9", 77.000, 151.866], ["M9", 77.000, 157.866], ["M9", 93.000, 213.049], ["M9", 93.000, 219.049], ["M9", 93.000, 225.049], ["M9", 85.000, 213.049], ["M9", 85.000, 219.049], ["M9", 85.000, 225.049], ["M9", 77.000, 213.049], ["M9", 77.000, 219.049], ["M9", 77.000, 225.049], ["M9", 93.000, 280.232], ["M9", 93.000, 286.232], ["M9", 93.000, 292.232], ["M9", 85.000, 280.232], ["M9", 85.000, 286.232], ["M9", 85.000, 292.232], ["M9", 77.000, 280.232], ["M9", 77.000, 286.232], ["M9", 77.000, 292.232], ["M9", 93.000, 347.415], ["M9", 93.000, 353.415], ["M9", 93.000, 359.415], ["M9", 85.000, 347.415], ["M9", 85.000, 353.415], ["M9", 85.000, 359.415], ["M9", 77.000, 347.415], ["M9", 77.000, 353.415], ["M9", 77.000, 359.415], ["M9", 93.000, 414.598], ["M9", 93.000, 420.598], ["M9", 93.000, 426.598], ["M9", 85.000, 414.598], ["M9", 85.000, 420.598], ["M9", 85.000, 426.598], ["M9", 77.000, 414.598], ["M9", 77.000, 420.598], ["M9", 77.000, 426.598], ["M9", 125.000, 45.092], ["M9", 125.000, 51.092], ["M9", 125.000, 57.092], ["M9", 117.000, 45.092], ["M9", 117.000, 51.092], ["M9", 117.000, 57.092], ["M9", 125.000, 112.275], ["M9", 125.000, 118.275], ["M9", 125.000, 124.275], ["M9", 117.000, 112.275], ["M9", 117.000, 118.275], ["M9", 117.000, 124.275], ["M9", 125.000, 179.458], ["M9", 125.000, 185.458], ["M9", 125.000, 191.458], ["M9", 117.000, 179.458], ["M9", 117.000, 185.458], ["M9", 117.000, 191.458], ["M9", 125.000, 246.641], ["M9", 125.000, 252.641], ["M9", 125.000, 258.641], ["M9", 117.000, 246.641], ["M9", 117.000, 252.641], ["M9", 117.000, 258.641], ["M9", 125.000, 313.824], ["M9", 125.000, 319.824], ["M9", 125.000, 325.824], ["M9", 117.000, 313.824], ["M9", 117.000, 319.824], ["M9", 117.000, 325.824], ["M9", 125.000, 381.007], ["M9", 125.000, 387.007], ["M9", 125.000, 393.007], ["M9", 117.000, 381.007], ["M9", 117.000, 387.007], ["M9", 117.000, 393.007], ["M9", 125.000, 448.190], ["M9", 125.000, 454.190], ["M9", 125.000, 460.190], ["M9", 117.000, 448.190], ["M9", 117.000, 454.190], ["M9", 117.000, 460.190], ["M9", 157.000, 11.500], ["M9", 157.000, 17.500], ["M9", 157.000, 23.500], ["M9", 149.000, 11.500], ["M9", 149.000, 17.500], ["M9", 149.000, 23.500], ["M9", 157.000, 78.683], ["M9", 157.000, 84.683], ["M9", 157.000, 90.683], ["M9", 149.000, 78.683], ["M9", 149.000, 84.683], ["M9", 149.000, 90.683], ["M9", 157.000, 145.866], ["M9", 157.000, 151.866], ["M9", 157.000, 157.866], ["M9", 149.000, 145.866], ["M9", 149.000, 151.866], ["M9", 149.000, 157.866], ["M9", 157.000, 213.049], ["M9", 157.000, 219.049], ["M9", 157.000, 225.049], ["M9", 149.000, 213.049], ["M9", 149.000, 219.049], ["M9", 149.000, 225.049], ["M9", 157.000, 280.232], ["M9", 157.000, 286.232], ["M9", 157.000, 292.232], ["M9", 149.000, 280.232], ["M9", 149.000, 286.232], ["M9", 149.000, 292.232], ["M9", 157.000, 347.415], ["M9", 157.000, 353.415], ["M9", 157.000, 359.415], ["M9", 149.000, 347.415], ["M9", 149.000, 353.415], ["M9", 149.000, 359.415], ["M9", 157.000, 414.598], ["M9", 157.000, 420.598], ["M9", 157.000, 426.598], ["M9", 149.000, 414.598], ["M9", 149.000, 420.598], ["M9", 149.000, 426.598], ["M9", 189.000, 45.092], ["M9", 189.000, 51.092], ["M9", 189.000, 57.092], ["M9", 181.000, 45.092], ["M9", 181.000, 51.092], ["M9", 181.000, 57.092], ["M9", 189.000, 112.275], ["M9", 189.000, 118.275], ["M9", 189.000, 124.275], ["M9", 181.000, 112.275], ["M9", 181.000, 118.275], ["M9", 181.000, 124.275], ["M9", 189.000, 179.458], ["M9", 189.000, 185.458], ["M9", 189.000, 191.458], ["M9", 181.000, 179.458], ["M9", 181.000, 185.458], ["M9", 181.000, 191.458], ["M9", 189.000, 246.641], ["M9", 189.000, 252.641], ["M9", 189.000, 258.641], ["M9", 181.000, 246.641], ["M9", 181.000, 252.641], ["M9", 181.000, 258.641], ["M9", 189.000, 313.824], ["M9", 189.000, 319.824], ["M9", 189.000, 325.824], ["M9", 181.000, 313.824], ["M9", 181.000, 319.824], ["M9", 181.000, 325.824], ["M9", 189.000, 381.007], ["M9", 189.000, 387.007], ["M9", 189.000, 393.007], ["M9", 181.000, 381.007], ["M9", 181.000, 387.007], ["M9", 181.000, 393.007], ["M9", 189.000, 448.190], ["M9", 189.000, 454.190], ["M9", 189.000, 460.190], ["M9", 181.000, 448.190], ["M9", 181.000, 454.190], ["M9", 181.000, 460.190], ["M9", 221.000, 11.500], ["M9", 221.000, 17.500], ["M9", 221.000, 23.500], ["M9", 213.000, 11.500], ["M9", 213.000, 17.500], ["M9", 213.000, 23.500], ["M9", 221.000, 78.683], ["M9", 221.000, 84.683], ["M9", 221.000, 90.683], ["M9", 213.000, 78.683], ["M9", 213.000, 84.683], ["M9", 213.000, 90.683], ["M9", 221.000, 145.866], ["M9", 221.000, 151.866], ["M9", 221.000, 157.866], ["M9", 213.000, 145.866], ["M9", 213.000, 151.866], ["M9", 213.000, 157.866], ["M9", 221.000, 213.049], ["M9", 221.000, 219.049], ["M9", 221.000, 225.049], ["M9", 213.000, 213.049], ["M9", 213.000, 219.049], ["M9", 213.000, 225.049], ["M9", 221.000, 280.232], ["M9", 221.000, 286.232], ["M9", 221.000, 292.232], ["M9", 213.000, 280.232], ["M9", 213.000, 286.232], ["M9", 213.000, 292.232], ["M9", 221.000, 347.415], ["M9", 221.000, 353.415], ["M9", 221.000, 359.415], ["M9", 213.000, 347.415], ["M9", 213.000, 353.415], ["M9", 213.000, 359.415], ["M9", 221.000, 414.598], ["M9", 221.000, 420.598], ["M9", 221.000, 426.598], ["M9", 213.000, 414.598], ["M9", 213.000, 420.598], ["M9", 213.000, 426.598], ["M9", 253.000, 45.092], ["M9", 253.000, 51.092], ["M9", 253.000, 57.092], ["M9", 245.000, 45.092], ["M9", 245.000, 51.092], ["M9", 245.000, 57.092], ["M9", 253.000, 112.275], ["M9", 253.000, 118.275], ["M9", 253.000, 124.275], ["M9", 245.000, 112.275], ["M9", 245.000, 118.275], ["M9", 245.000, 124.275], ["M9", 253.000, 179.458], ["M9", 253.000, 185.458], ["M9", 253.000, 191.458], ["M9", 245.000, 179.458], ["M9", 245.000, 185.458], ["M9", 245.000, 191.458], ["M9", 293.000, 11.500], ["M9", 293.000, 17.500], ["M9", 293.000, 23.500], ["M9", 285.000, 11.500], ["M9", 285.000, 17.500], ["M9", 285.000, 23.500], ["M9", 277.000, 11.500], ["M9", 277.000, 17.500], ["M9", 277.000, 23.500], ["M9", 293.000, 78.683], ["M9", 293.000, 84.683], ["M9", 293.000, 90.683], ["M9", 285.000, 78.683], ["M9", 285.000, 84.683], ["M9", 285.000, 90.683], ["M9", 277.000, 78.683], ["M9", 277.000, 84.683], ["M9", 277.000, 90.683], ["M9", 293.000, 145.866], ["M9", 293.000, 151.866], ["M9", 293.000, 157.866], ["M9", 285.000, 145.866], ["M9", 285.000, 151.866], ["M9", 285.000, 157.866], ["M9", 277.000, 145.866], ["M9", 277.000, 151.866], ["M9", 277.000, 157.866], ["M9", 293.000, 213.049], ["M9", 293.000, 219.049], ["M9", 293.000, 225.049], ["M9", 285.000, 213.049], ["M9", 285.000, 219.049], ["M9", 285.000, 225.049], ["M9", 277.000, 213.049], ["M9", 277.000, 219.049], ["M9", 277.000, 225.049], ["M9", 325.000, 45.092], ["M9", 325.000, 51.092], ["M9", 325.000, 57.092], ["M9", 317.000, 45.092], ["M9", 317.000, 51.092], ["M9", 317.000, 57.092], ["M9", 325.000, 112.275], ["M9", 325.000, 118.275], ["M9", 325.000, 124.275], ["M9", 317.000, 112.275], ["M9", 317.000, 118.275], ["M9", 317.000, 124.275], ["M9", 325.000, 179.458], ["M9", 325.000, 185.458], ["M9", 325.000, 191.458], ["M9", 317.000, 179.458], ["M9", 317.000, 185.458], ["M9", 317.000, 191.458], ["M9", 357.000, 11.500], ["M9", 357.000, 17.500], ["M9", 357.000, 23.500], ["M9", 349.000, 11.500], ["M9", 349.000, 17.500], ["M9", 349.000, 23.500], ["M9", 357.000, 78.683], ["M9", 357.000, 84.683], ["M9", 357.000, 90.683], ["M9", 349.000, 78.683], ["M9", 349.000, 84.683], ["M9", 349.000, 90.683], ["M9", 357.000, 145.866], ["M9", 357.000, 151.866], ["M9", 357.000, 157.866], ["M9", 349.000, 145.866], ["M9", 349.000, 151.866], ["M9", 349.000, 157.866], ["M9", 357.000, 213.049], ["M9", 357.000, 219.049], ["M9", 357.000, 225.049], ["M9", 349.000, 213.049], ["M9", 349.000, 219.049], ["M9", 349.000, 225.049], ["M9", 389.000, 45.092], ["M9", 389.000, 51.092], ["M9", 389.000, 57.092], ["M9", 381.000, 45.092], ["M9", 381.000, 51.092], ["M9", 381.000, 57.092], ["M9", 389.000, 112.275], ["M9", 389.000, 118.275], ["M9", 389.000, 124.275], ["M9", 381.000, 112.275], ["M9", 381.000, 118.275], ["M9", 381.000, 124.275], ["M9", 389.000, 179.458], ["M9", 389.000, 185.458], ["M9", 389.000, 191.458], ["M9", 381.000, 179.458], ["M9", 381.000, 185.458], ["M9", 381.000, 191.458], ["M9", 421.000, 11.500], ["M9", 421.000, 17.500], ["M9", 421.000, 23.500], ["M9", 413.000, 11.500], ["M9", 413.000, 17.500], ["M9", 413.000, 23.500], ["M9", 421.000, 78.683], ["M9", 421.000, 84.683], ["M9", 421.000, 90.683], ["M9", 413.000, 78.683], ["M9", 413.000, 84.683], ["M9", 413.000, 90.683], ["M9", 421.000, 145.866], ["M9", 421.000, 151.866], ["M9", 421.000, 157.866], ["M9", 413.000, 145.866], ["M9", 413.000, 151.866], ["M9", 413.000, 157.866], ["M9", 421.000, 213.049], ["M9", 421.000, 219.049], ["M9", 421.000, 225.049], ["M9", 413.000, 213.049], ["M9", 413.000, 219.049], ["M9", 413.000, 225.049]]
+sources.VSS = [["M9", 25.000, 45.092], ["M9", 25.000, 51.092], ["M9", 25.000, 57.092], ["M9", 17.000, 45.092], ["M9", 17.000, 51.092], ["M9", 17.000, 57.092], ["M9", 9.000, 45.092], ["M9", 9.000, 51.092], ["M9", 9.000, 57.092], ["M9", 25.000, 112.275], ["M9", 25.000, 118.275], ["M9", 25.000, 124.275], ["M9", 17.000, 112.275], ["M9", 17.000, 118.275], ["M9", 17.000, 124.275], ["M9", 9.000, 112.275], ["M9", 9.000, 118.275], ["M9", 9.000, 124.275], ["M9", 25.000, 179.458], ["M9", 25.000, 185.458], ["M9", 25.000, 191.458], ["M9", 17.000, 179.458], ["M9", 17.000, 185.458], ["M9", 17.000, 191.458], ["M9", 9.000, 179.458], ["M9", 9.000, 185.458], ["M9", 9.000, 191.458], ["M9", 25.000, 246.641], ["M9", 25.000, 252.641], ["M9", 25.000, 258.641], ["M9", 17.000, 246.641], ["M9", 17.000, 252.641], ["M9", 17.000, 258.641], ["M9", 9.000, 246.641], ["M9", 9.000, 252.641], ["M9", 9.000, 258.641], ["M9", 25.000, 313.824], ["M9", 25.000, 319.824], ["M9", 25.000, 325.824], ["M9", 17.000, 313.824], ["M9", 17.000, 319.824], ["M9", 17.000, 325.824], ["M9", 9.000, 313.824], ["M9", 9.000, 319.824], ["M9", 9.000, 325.824], ["M9", 25.000, 381.007], ["M9", 25.000, 387.007], ["M9", 25.000, 393.007], ["M9", 17.000, 381.007], ["M9", 17.000, 387.007], ["M9", 17.000, 393.007], ["M9", 9.000, 381.007], ["M9", 9.000, 387.007], ["M9", 9.000, 393.007], ["M9", 25.000, 448.190], ["M9", 25.000, 454.190], ["M9", 25.000, 460.190], ["M9", 17.000, 448.190], ["M9", 17.000, 454.190], ["M9", 17.000, 460.190], ["M9", 9.000, 448.190], ["M9", 9.000, 454.190], ["M9", 9.000, 460.190], ["M9", 57.000, 11.500], ["M9", 57.000, 17.500], ["M9", 57.000, 23.500], ["M9", 49.000, 11.500], ["M9", 49.000, 17.500], ["M9", 49.000, 23.500], ["M9", 57.000, 78.683], ["M9", 57.000, 84.683], ["M9", 57.000, 90.683], ["M9", 49.000, 78.683], ["M9", 49.000, 84.683], ["M9", 49.000, 90.683], ["M9", 57.000, 145.866], ["M9", 57.000, 151.866], ["M9", 57.000, 157.866], ["M9", 49.000, 145.866], ["M9", 49.000, 151.866], ["M9", 49.000, 157.866], ["M9", 57.000, 213.049], ["M9", 57.000, 219.049], ["M9", 57.000, 225.049], ["M9", 49.000, 213.049], ["M9", 49.000, 219.049], ["M9", 49.000, 225.049], ["M9", 57.000, 280.232], ["M9", 57.000, 286.232], ["M9", 57.000, 292.232], ["M9", 49.000, 280.232], ["M9", 49.000, 286.232], ["M9", 49.000, 292.232], ["M9", 57.000, 347.415], ["M9", 57.000, 353.415], ["M9", 57.000, 359.415], ["M9", 49.000, 347.415], ["M9", 49.000, 353.415], ["M9", 49.000, 359.415], ["M9", 57.000, 414.598], ["M9", 57.000, 420.598], ["M9", 57.000, 426.598], ["M9", 49.000, 414.598], ["M9", 49.000, 420.598], ["M9", 49.000, 426.598], ["M9", 89.000, 45.092], ["M9", 89.000, 51.092], ["M9", 89.000, 57.092], ["M9", 81.000, 45.092], ["M9", 81.000, 51.092], ["M9", 81.000, 57.092], ["M9", 89.000, 112.275], ["M9", 89.000, 118.275], ["M9", 89.000, 124.275], ["M9", 81.000, 112.275], ["M9", 81.000, 118.275], ["M9", 81.000, 124.275], ["M9", 89.000, 179.458], ["M9", 89.000, 185.458], ["M9", 89.000, 191.458], ["M9", 81.000, 179.458], ["M9", 81.000, 185.458], ["M9", 81.000, 191.458], ["M9", 89.000, 246.641], ["M9", 89.000, 252.641], ["M9", 89.000, 258.641], ["M9", 81.000, 246.641], ["M9", 81.000, 252.641], ["M9", 81.000, 258.641], ["M9", 89.000, 313.824], ["M9", 89.000, 319.824], ["M9", 89.000, 325.824], ["M9", 81.000, 313.824], ["M9", 81.000, 319.824], ["M9", 81.000, 325.824], ["M9", 89.000, 381.007], ["M9", 89.000, 387.007], ["M9", 89.000, 393.007], ["M9", 81.000, 381.007], ["M9", 81.000, 387.007], ["M9", 81.000, 393.007], ["M9", 89.000, 448.190], ["M9", 89.000, 454.190], ["M9", 89.000, 460.190], ["M9", 81.000, 448.190], ["M9", 81.000, 454.190], ["M9", 81.000, 460.190], ["M9", 121.000, 11.500], ["M9", 121.000, 17.500], ["M9", 121.000, 23.500], ["M9", 113.000, 11.500], ["M9", 113.000, 17.500], ["M9", 113.000, 23.500], ["M9", 121.000, 78.683], ["M9", 121.000, 84.683], ["M9", 121.000, 90.683], ["M9", 113.000, 78.683], ["M9", 113.000, 84.683], ["M9", 113.000, 90.683], ["M9", 121.000, 145.866], ["M9", 121.000, 151.866], ["M9", 121.000, 157.866], ["M9", 113.000, 145.866], ["M9", 113.000, 151.866], ["M9", 113.000, 157.866], ["M9", 121.000, 213.049], ["M9", 121.000, 219.049], ["M9", 121.000, 225.049], ["M9", 113.000, 213.049], ["M9", 113.000, 219.049], ["M9", 113.000, 225.049], ["M9", 121.000, 280.232], ["M9", 121.000, 286.232], ["M9", 121.000, 292.232], ["M9", 113.000, 280.232], ["M9", 113.000, 286.232], ["M9", 113.000, 292.232], ["M9", 121.000, 347.415], ["M9", 121.000, 353.415], ["M9", 121.000, 359.415], ["M9", 113.000, 347.415], ["M9", 113.000, 353.415], ["M9", 113.000, 359.415], ["M9", 121.000, 414.598], ["M9", 121.000, 420.598], ["M9", 121.000, 426.598], ["M9", 113.000, 414.598], ["M9", 113.000, 420.598], ["M9", 113.000, 426.598], ["M9", 153.000, 45.092], ["M9", 153.000, 51.092], ["M9", 153.000, 57.092], ["M9", 145.000, 45.092], ["M9", 145.000, 51.092], ["M9", 145.000, 57.092], ["M9", 153.000, 112.275], ["M9", 153.000, 118.275], ["M9", 153.000, 124.275], ["M9", 145.000, 112.275], ["M9", 145.000, 118.275], ["M9", 145.000, 124.275], ["M9", 153.000, 179.458], ["M9", 153.000, 185.458], ["M9", 153.000, 191.458], ["M9", 145.000, 179.458], ["M9", 145.000, 185.458], ["M9", 145.000, 191.458], ["M9", 153.000, 246.641], ["M9", 153.000, 252.641], ["M9", 153.000, 258.641], ["M9", 145.000, 246.641], ["M9", 145.000, 252.641], ["M9", 145.000, 258.641], ["M9", 153.000, 313.824], ["M9", 153.000, 319.824], ["M9", 153.000, 325.824], ["M9", 145.000, 313.824], ["M9", 145.000, 319.824], ["M9", 145.000, 325.824], ["M9", 153.000, 381.007], ["M9", 153.000, 387.007], ["M9", 153.000, 393.007], ["M9", 145.000, 381.007], ["M9", 145.000, 387.007], ["M9", 145.000, 393.007], ["M9", 153.000, 448.190], ["M9", 153.000, 454.190], ["M9", 153.000, 460.190], ["M9", 145.000, 448.190], ["M9", 145.000, 454.190], ["M9", 145.000, 460.190], ["M9", 193.000, 11.500], ["M9", 193.000, 17.500], ["M9", 193.000, 23.500], ["M9", 185.000, 11.500], ["M9", 185.000, 17.500], ["M9", 185.000, 23.500], ["M9", 177.000, 11.500], ["M9", 177.000, 17.500], ["M9", 177.000, 23.500], ["M9", 193.000, 78.683], ["M9", 193.000, 84.683], ["M9", 193.000, 90.683], ["M9", 185.000, 78.683], ["M9", 185.000, 84.683], ["M9", 185.000, 90.683], ["M9", 177.000, 78.683], ["M9", 177.000, 84.683], ["M9", 177.000, 90.683], ["M9", 193.000, 145.866], ["M9", 193.000, 151.866], ["M9", 193.000, 157.866], ["M9", 185.000, 145.866], ["M9", 185.000, 151.866], ["M9", 185.000, 157.866], ["M9", 177.000, 145.866], ["M9", 177.000, 151.866], ["M9", 177.000, 157.866], ["M9", 193.000, 213.049], ["M9", 193.000, 219.049], ["M9", 193.000, 225.049], ["M9", 185.000, 213.049], ["M9", 185.000, 219.049], ["M9", 185.000, 225.049], ["M9", 177.000, 213.049], ["M9", 177.000, 219.049], ["M9", 177.000, 225.049], ["M9", 193.000, 280.232], ["M9", 193.000, 286.232], ["M9", 193.000, 292.232], ["M9", 185.000, 280.232], ["M9", 185.000, 286.232], ["M9", 185.000, 292.232], ["M9", 177.000, 280.232], ["M9", 177.000, 286.232], ["M9", 177.000, 292.232], ["M9", 193.000, 347.415], ["M9", 193.000, 353.415], ["M9", 193.000, 359.415], ["M9", 185.000, 347.415], ["M9", 185.000, 353.415], ["M9", 185.000, 359.415], ["M9", 177.000, 347.415], ["M9", 177.000, 353.415], ["M9", 177.000, 359.415], ["M9", 193.000, 414.598], ["M9", 193.000, 420.598], ["M9", 193.000, 426.598], ["M9", 185.000, 414.598], ["M9", 185.000, 420.598], ["M9", 185.000, 426.598], ["M9", 177.000, 414.598], ["M9", 177.000, 420.598], ["M9", 177.000, 426.598], ["M9", 225.000, 45.092], ["M9", 225.000, 51.092], ["M9", 225.000, 57.092], ["M9", 217.000, 45.092], ["M9", 217.000, 51.092], ["M9", 217.000, 57.092], ["M9", 225.000, 112.275], ["M9", 225.000, 118.275], ["M9", 225.000, 124.275], ["M9", 217.000, 112.275], ["M9", 217.000, 118.275], ["M9", 217.000, 124.275], ["M9", 225.000, 179.458], ["M9", 225.000, 185.458], ["M9", 225.000, 191.458], ["M9", 217.000, 179.458], ["M9", 217.000, 185.458], ["M9", 217.000, 191.458], ["M9", 225.000, 246.641], ["M9", 225.000, 252.641], ["M9", 225.000, 258.641], ["M9", 217.000, 246.641], ["M9", 217.000, 252.641], ["M9", 217.000, 258.641], ["M9", 225.000, 313.824], ["M9", 225.000, 319.824], ["M9", 225.000, 325.824], ["M9", 217.000, 313.824], ["M9", 217.000, 319.824], ["M9", 217.000, 325.824], ["M9", 225.000, 381.007], ["M9", 225.000, 387.007], ["M9", 225.000, 393.007], ["M9", 217.000, 381.007], ["M9", 217.000, 387.007], ["M9", 217.000, 393.007], ["M9", 225.000, 448.190], ["M9", 225.000, 454.190], ["M9", 225.000, 460.190], ["M9", 217.000, 448.190], ["M9", 217.000, 454.190], ["M9", 217.000, 460.190], ["M9", 257.000, 11.500], ["M9", 257.000, 17.500], ["M9", 257.000, 23.500], ["M9", 249.000, 11.500], ["M9", 249.000, 17.500], ["M9", 249.000, 23.500], ["M9", 257.000, 78.683], ["M9", 257.000, 84.683], ["M9", 257.000, 90.683], ["M9", 249.000, 78.683], ["M9", 249.000, 84.683], ["M9", 249.000, 90.683], ["M9", 257.000, 145.866], ["M9", 257.000, 151.866], ["M9", 257.000, 157.866], ["M9", 249.000, 145.866], ["M9", 249.000, 151.866], ["M9", 249.000, 157.866], ["M9", 257.000, 213.049], ["M9", 257.000, 219.049], ["M9", 257.000, 225.049], ["M9", 249.000, 213.049], ["M9", 249.000, 219.049], ["M9", 249.000, 225.049], ["M9", 289.000, 45.092], ["M9", 289.000, 51.092], ["M9", 289.000, 57.092], ["M9", 281.000, 45.092], ["M9", 281.000, 51.092], ["M9", 281.000, 57.092], ["M9", 289.000, 112.275], ["M9", 289.000, 118.275], ["M9", 289.000, 124.275], ["M9", 281.000, 112.275], ["M9", 281.000, 118.275], ["M9", 281.000, 124.275], ["M9", 289.000, 179.458], ["M9", 289.000, 185.458], ["M9", 289.000, 191.458], ["M9", 281.000, 179.458], ["M9", 281.000, 185.458], ["M9", 281.000, 191.458], ["M9", 321.000, 11.500], ["M9", 321.000, 17.500], ["M9", 321.000, 23.500], ["M9", 313.000, 11.500], ["M9", 313.000, 17.500], ["M9", 313.000, 23.500], ["M9", 321.000, 78.683], ["M9", 321.000, 84.683], ["M9", 321.000, 90.683], ["M9", 313.000, 78.683], ["M9", 313.000, 84.683], ["M9", 313.000, 90.683], ["M9", 321.000, 145.866], ["M9", 321.000, 151.866], ["M9", 321.000, 157.866], ["M9", 313.000, 145.866], ["M9", 313.000, 151.866], ["M9", 313.000, 157.866], ["M9", 321.000, 213.049], ["M9", 321.000, 219.049], ["M9", 321.000, 225.049], ["M9", 313.000, 213.049], ["M9", 313.000, 219.049], ["M9", 313.000, 225.049], ["M9", 353.000, 45.092], ["M9", 353.000, 51.092], ["M9", 353.000, 57.092], ["M9", 345.000, 45.092], ["M9", 345.000, 51.092], ["M9", 345.000, 57.092], ["M9", 353.000, 112.275], ["M9", 353.000, 118.275], ["M9", 353.000, 124.275], ["M9", 345.000, 112.275], ["M9", 345.000, 118.275], ["M9", 345.000, 124.275], ["M9", 353.000, 179.458], ["M9", 353.000, 185.458], ["M9", 353.000, 191.458], ["M9", 345.000, 179.458], ["M9", 345.000, 185.458], ["M9", 345.000, 191.458], ["M9", 393.000, 11.500], ["M9", 393.000, 17.500], ["M9", 393.000, 23.500], ["M9", 385.000, 11.500], ["M9", 385.000, 17.500], ["M9", 385.000, 23.500], ["M9", 377.000, 11.500], ["M9", 377.000, 17.500], ["M9", 377.000, 23.500], ["M9", 393.000, 78.683], ["M9", 393.000, 84.683], ["M9", 393.000, 90.683], ["M9", 385.000, 78.683], ["M9", 385.000, 84.683], ["M9", 385.000, 90.683], ["M9", 377.000, 78.683], ["M9", 377.000, 84.683], ["M9", 377.000, 90.683], ["M9", 393.000, 145.866], ["M9", 393.000, 151.866], ["M9", 393.000, 157.866], ["M9", 385.000, 145.866], ["M9", 385.000, 151.866], ["M9", 385.000, 157.866], ["M9", 377.000, 145.866], ["M9", 377.000, 151.866], ["M9", 377.000, 157.866], ["M9", 393.000, 213.049], ["M9", 393.000, 219.049], ["M9", 393.000, 225.049], ["M9", 385.000, 213.049], ["M9", 385.000, 219.049], ["M9", 385.000, 225.049], ["M9", 377.000, 213.049], ["M9", 377.000, 219.049], ["M9", 377.000, 225.049], ["M9", 425.000, 45.092], ["M9", 425.000, 51.092], ["M9", 425.000, 57.092], ["M9", 417.000, 45.092], ["M9", 417.000, 51.092], ["M9", 417.000, 57.092], ["M9", 425.000, 112.275], ["M9", 425.000, 118.275], ["M9", 425.000, 124.275], ["M9", 417.000, 112.275], ["M9", 417.000, 118.275], ["M9", 417.000, 124.275], ["M9", 425.000, 179.458], ["M9", 425.000, 185.458], ["M9", 425.000, 191.458], ["M9", 417.000, 179.458], ["M9", 417.000, 185.458], ["M9", 417.000, 191.458]]
