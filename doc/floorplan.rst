@@ -502,12 +502,14 @@ Via cut pitches are 0.078 um from M6 and M2 to M7, 0.080 um from M7 to M8 and
 0.114 um from M8 to M9. The kit's default arrays put cuts closer than the
 design rules allow above M6.
 
-Bumps sit on a 35 um checkerboard, VDD and VSS alternating, so the bumps of
-one rail are about 50 um apart. Each bump's 16 um pad lies over two M9
-straps of its net. Those strap pieces are the block's supply pins, and three
-points on each are the sources of the static drop analysis
+Bumps sit on a checkerboard spread from edge to edge, 17.5 um in from every
+edge of the bounding box and at most 35 um apart, VDD and VSS alternating, so
+the bumps of one rail are about 47 um apart and no edge is farther from them
+than the middle of the die. Each bump's 16 um pad feeds the M9 straps of its
+net that run its whole height. Those strap pieces are the block's supply
+pins, and three points on each are the sources of the static drop analysis
 (``build/scoter_rtr/power_sources.toml``, for the sign-off configuration's
-``[power]`` table). The outline has 126 bump sites.
+``[power]`` table). The outline has 140 bump sites.
 
 The static drop limit of 3% is shared as 1.5% in the partition and 1.5% at
 the top. A drop analysis at the top feeds an instance's current into the

@@ -377,13 +377,14 @@ and M2 rails up to M9, with M8 straps across (1.6 um every 8.0 um) and M9
 straps upright (1.6 um every 8.0 um). The chip reaches the grid only through
 bumps over the block.
 
-Bump sites stand on a 35 um checkerboard from the lower left corner, at
-((i + 1/2) x 35, (j + 1/2) x 35) um, VDD where i + j is even and VSS where it
-is odd, so the bumps of one rail are about 50 um apart. A site whose 16 um
-pad would reach into the notch is left out. Under each pad lie two or three
-M9 straps of its net, and those strap pieces are the block's supply pins in
-the abstract. The outline of runs 010 to 017 holds 126 sites, and by the same
-rule the outline after the change holds 120.
+Bump sites stand on a checkerboard spread over the die's bounding box, 17.5
+um in from every edge, at most 35 um apart: 13 columns 33.457 um apart and 14
+rows 33.592 um apart on this outline. Counting columns i and rows j from the
+lower left site, a site is VDD where i + j is even and VSS where it is odd,
+so the bumps of one rail are about 47 um apart. A site whose 16 um pad would
+reach into the notch is left out, which leaves 140 sites. Under each pad lie
+the M9 straps of its net that run its whole height, and those strap pieces
+are the block's supply pins in the abstract.
 
 The static drop limit of the specification is 3% per rail, shared as 1.5% in
 the partition and 1.5% in the top's grid, because the drops of the two
