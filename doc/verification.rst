@@ -186,11 +186,16 @@ number of errors. A watchdog ends a run after 30,000 cycles.
        then five inputs stream packets of 200 to 400 flits to E on VCs 0 to
        4 and core adds a 1-flit packet on VC 5; then a packet from LLC holds
        E VC 4 while its tail is held back for 400 cycles in such streams,
-       with a packet of N VC 4 waiting behind it
+       with a packet of N VC 4 waiting behind it; then N and E stream
+       200-flit packets to E on VC 0 and S, W and core to E on VCs 1 to 3,
+       with E's credits returned at once, and after 100 cycles LLC adds a
+       1-flit packet on VC 0
      - each spaced VC 2 packet leaves within 30 cycles of its head (60 under
        load), nothing leaves on the blocked VCs, all drains once released;
        the 1-flit packet and the late tail leave within 80 cycles of their
-       arrival, and the head from N within 80 cycles of the tail
+       arrival, and the head from N within 80 cycles of the tail; the 1-flit
+       packet from LLC leaves before a sixth packet takes E VC 0 after its
+       arrival, and within 2,500 cycles
      -
 
 Figures
@@ -343,6 +348,14 @@ reading:
   at which it leaves. For the packet that waits behind the late tail the
   ``blocking`` run counts from the edge at which the tail leaves, which is
   later than the release of the output VC.
+* A VC with a saturated age takes an output VC that other packets hold
+  after at most five of them (Scoter-RTR specification, Request unit). The
+  ``blocking`` run counts from the flit's arrival edge rather than from the
+  edge at which its age saturates, and counts every head that leaves on the
+  output VC after that edge, even one granted just before it. The two
+  streams on that output VC come from N and E, inputs 0 and 1 of the
+  interface, which the lower-input tie alone lets take it in turn while the
+  packet from LLC waits.
 * ``hrst_n`` may fall at any time, so the ``hrst`` run drops it between two
   hclk edges, 0.2 to 2.3 ns after the rising edge.
 

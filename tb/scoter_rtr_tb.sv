@@ -1504,6 +1504,71 @@ module scoter_rtr_tb;
     end
   endtask
 
+  // A saturated head must take an output VC that other packets hold after
+  // at most this many of them.
+  localparam int TURN_PACKETS = 5;
+  localparam int TURN_LIMIT = 2500;
+
+  // N and E (inputs 0 and 1) pass E VC 0 between them with 200-flit packets
+  // while S, W and core fill E's other VCs. Ties among saturated keys go to
+  // the first input after the last owner, so a 1-flit packet from LLC gets
+  // its turn; the lower-input tie alone would keep it waiting behind them.
+  task automatic saturated_turn();
+    int start;
+    int passed = 0;
+
+    full_rate();
+    links.credit_delay[EAST] = 0;
+    links.length_choices = '{200};
+    stream(NORTH, 0, EAST);
+    stream(EAST, 0, EAST);
+    stream(SOUTH, 1, EAST);
+    stream(WEST, 2, EAST);
+    stream(CORE, 3, EAST);
+    wait_cycles(100);
+
+    links.trace_on = 1'b1;
+    links.watch_source = LLC;
+    links.watch_vc = 0;
+    links.watch_wait = -1;
+    links.queue_to(LLC, 0, EAST, 1);
+    start = cycle;
+
+    // The flit arrives at the next edge, so the trace keeps only flits that
+    // leave after its arrival edge.
+    wait_cycles(2);
+    links.trace[EAST].delete();
+    while (links.watch_wait < 0 && cycle - start < TURN_LIMIT)
+      @(posedge rclk);
+
+    // heads of other packets on E VC 0 before it
+    for (int i = 0; i < links.trace[EAST].size(); i++)
+      if (links.trace[EAST][i].head && links.trace[EAST][i].vc == 3'd0) begin
+        if (int'(links.trace[EAST][i].source) == LLC)
+          break;
+        passed++;
+      end
+    if (links.watch_wait < 0)
+      fail($sformatf("1-flit packet of LLC VC 0 has not left %0d cycles after it was sent, %0d packets took E VC 0",
+                     TURN_LIMIT, passed));
+    else if (passed > TURN_PACKETS)
+      fail($sformatf("1-flit packet of LLC VC 0 left as head %0d on E VC 0 after its arrival, limit %0d", passed + 1,
+                     TURN_PACKETS + 1));
+    else
+      note($sformatf("1-flit packet of LLC VC 0 left %0d cycles after its arrival, as head %0d on E VC 0 since then",
+                     links.watch_wait, passed + 1));
+
+    links.trace_on = 1'b0;
+    links.watch_source = -1;
+    links.stop_traffic();
+    wait_delivered(4000, "200-flit packets to E");
+    links.credit_delay[EAST] = 3;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      links.generate_vcs[p] = '1;
+      links.generate_outputs[p] = '1;
+    end
+  endtask
+
   task automatic run_blocking();
     // VCs 0 and 1 of S wait for N, which returns no credits for them
     links.withhold[NORTH][0] = 1'b1;
@@ -1555,6 +1620,7 @@ module scoter_rtr_tb;
     wait_delivered(1500, "released VCs");
 
     run_starvation();
+    saturated_turn();
   endtask
 
   // main sequence
