@@ -174,11 +174,13 @@ number of errors. A watchdog ends a run after 30,000 cycles.
    * - ``onevc``
      - one VC alone sending a 700-flit packet; VC 2 of N alone sending
        back-to-back 4-flit packets to E, then 1-flit packets, as fast as its
-       credits allow; then a VC of weight 0 against six VCs of weight 1 that
-       keep one output busy
+       credits allow; then VCs 0, 1 and 2 of N sending back-to-back 9-flit
+       packets to E, S and W, with credits returned at once; then a VC of
+       weight 0 against six VCs of weight 1 that keep one output busy
      - at least 2 flits a cycle over 200 cycles; 1.50 and 0.50 flits a cycle
-       within 0.002 over 1,200 cycles; every packet of the weight-0 VC leaves
-       within 400 cycles
+       within 0.002 over 1,200 cycles; the three VCs together at least 3.45
+       flits a cycle over 900 cycles after 900 of warm-up; every packet of
+       the weight-0 VC leaves within 400 cycles
      - 5, 12
    * - ``blocking``
      - VCs 0 and 1 of S wait for N, which returns them no credits, while VC 2
@@ -263,6 +265,15 @@ mutant-equiv`` runs the cases that it proves (see ``tools/``).
        cycle and points the request unit's scan past the VC's 40 slots,
        which the allocator and the request unit never do
 
+The partition's own mutants check left mutants in the refill arbiter that
+change no flit, only how fast the windows refill. The three VCs of N in the
+``onevc`` run hold that rate. Copies of the arbiter with the line 75
+condition inverted, with line 76 stuck at 1 or with line 94 stuck at 0 all
+fall back to the older rule and give 3.36 flits a cycle, and the run fails
+them. A copy that inverts bit 0 of ``c`` in the line 75 subtraction gives
+3.40 and fails, but one that widens its outer cast to three bits gives 3.48
+and passes, so that mutant is caught only in the first form.
+
 Readings of the specification
 =============================
 
@@ -343,6 +354,12 @@ reading:
   packets. The window of 1,200 cycles is a multiple of that period, so a
   router that keeps to the rules gives the rate exactly, and the 0.002
   allowed is less than 3 flits.
+* Three VCs of one input that stream 9-flit packets to three outputs refill
+  their windows from the same four banks, so the input's rate shows how the
+  bank read ports are shared (Scoter-RTR specification, Head window). The
+  router gives 3.64 flits a cycle. The older rule, which held a bank for a
+  VC that had already lost an earlier bank of its run, gave 3.36. The bound
+  of 3.45 lies between them.
 * The starvation bound of 80 cycles (Scoter-RTR specification, Request unit)
   is counted like the head latency, from the flit's arrival edge to the edge
   at which it leaves. For the packet that waits behind the late tail the

@@ -1331,7 +1331,7 @@ module scoter_rtr_tb;
     links.generate_on[NORTH] = 1'b1;
     wait_cycles(WARM_UP);
     links.rate_source = NORTH;
-    links.rate_vc = 2;
+    links.rate_vcs = 6'b000100;
     links.rate_flits = 0;
     links.window_open = 1'b1;
     wait_cycles(WINDOW);
@@ -1348,6 +1348,43 @@ module scoter_rtr_tb;
     links.generate_outputs[NORTH] = '1;
   endtask
 
+  // Three VCs of one input stream 9-flit packets, each to an output of its
+  // own, with credits returned at once. Their refills meet on the banks' read
+  // ports, so the input's rate depends on how the ports are shared.
+  task automatic one_input_streams();
+    localparam int WARM_UP = 900;
+    localparam int WINDOW = 900;
+    localparam real LEAST = 3.45;
+    int targets [3] = '{EAST, SOUTH, WEST};
+    real rate;
+
+    links.generate_vcs[NORTH] = 6'b000111;
+    for (int v = 0; v < 3; v++) begin
+      links.stream_target[NORTH][v] = targets[v];
+      links.stream_length[NORTH][v] = 9;
+      links.credit_delay[targets[v]] = 0;
+    end
+    links.generate_on[NORTH] = 1'b1;
+    wait_cycles(WARM_UP);
+
+    links.rate_source = NORTH;
+    links.rate_vcs = 6'b000111;
+    links.rate_flits = 0;
+    links.window_open = 1'b1;
+    wait_cycles(WINDOW);
+    links.window_open = 1'b0;
+    rate = real'(links.rate_flits) / real'(WINDOW);
+    note($sformatf("three VCs of one input, 9-flit packets: %0.3f flits per cycle", rate));
+    if (rate < LEAST)
+      fail($sformatf("three VCs of one input send %0.3f flits per cycle, expected at least %0.2f", rate, LEAST));
+
+    links.stop_traffic();
+    wait_delivered(600, "three VCs of one input");
+    for (int v = 0; v < 3; v++)
+      links.credit_delay[targets[v]] = 3;
+    links.generate_vcs[NORTH] = '1;
+  endtask
+
   task automatic run_one_vc();
     localparam int WINDOW = 200;
     real rate;
@@ -1361,7 +1398,7 @@ module scoter_rtr_tb;
       @(posedge rclk);
     wait_cycles(40);
     links.rate_source = NORTH;
-    links.rate_vc = 1;
+    links.rate_vcs = 6'b000010;
     links.rate_flits = 0;
     links.window_open = 1'b1;
     wait_cycles(WINDOW);
@@ -1375,6 +1412,8 @@ module scoter_rtr_tb;
     // one VC alone in back-to-back short packets
     one_vc_packets(4, 1.5);
     one_vc_packets(1, 0.5);
+
+    one_input_streams();
 
     // a VC of weight 0 against heavy VCs for one output keeps moving
     set_weight(32'h011111);

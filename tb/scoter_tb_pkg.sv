@@ -94,7 +94,7 @@ package scoter_tb_pkg;
     bit window_open;
     longint window_flits;
     int rate_source;
-    int rate_vc;
+    logic [NUM_VCS-1:0] rate_vcs;
     longint rate_flits;
     int watch_source;
     int watch_vc;
@@ -107,6 +107,8 @@ package scoter_tb_pkg;
     logic [NUM_PORTS-1:0] generate_outputs [NUM_PORTS];
     int generate_depth;
     int length_choices [$];
+    int stream_target [NUM_PORTS][NUM_VCS];
+    int stream_length [NUM_PORTS][NUM_VCS];
 
     function new(string name, int seed);
       run_name = name;
@@ -127,7 +129,7 @@ package scoter_tb_pkg;
       window_open = 1'b0;
       window_flits = 0;
       rate_source = -1;
-      rate_vc = -1;
+      rate_vcs = '0;
       rate_flits = 0;
       watch_source = -1;
       watch_vc = -1;
@@ -165,6 +167,7 @@ package scoter_tb_pkg;
         generate_outputs[p] = '1;
         for (int v = 0; v < NUM_VCS; v++) begin
           withhold[p][v] = 1'b0;
+          stream_target[p][v] = -1;
           delivered[p][v] = 0;
           packet_bound[p][v] = 0;
           packet_start[p][v] = 0;
@@ -314,9 +317,15 @@ package scoter_tb_pkg;
       queue_packet(source, vc, destination_for(target), length);
     endfunction
 
+    // A VC with a stream target sends packets of its stream length there.
     function void queue_random_packet(int source, int vc);
       int choices [$];
-      int length = length_choices[random_below(length_choices.size())];
+      int length;
+      if (stream_target[source][vc] >= 0) begin
+        queue_to(source, vc, stream_target[source][vc], stream_length[source][vc]);
+        return;
+      end
+      length = length_choices[random_below(length_choices.size())];
       for (int target = 0; target < NUM_PORTS; target++)
         if (generate_outputs[source][target])
           choices.push_back(target);
@@ -367,8 +376,10 @@ package scoter_tb_pkg;
         lockstep[p] = '0;
         inject_percent[p] = 100;
         lanes_per_cycle[p] = LANES;
-        for (int v = 0; v < NUM_VCS; v++)
+        for (int v = 0; v < NUM_VCS; v++) begin
           withhold[p][v] = 1'b0;
+          stream_target[p][v] = -1;
+        end
       end
     endfunction
 
@@ -555,7 +566,7 @@ package scoter_tb_pkg;
       delivered[source][vc]++;
       if (trace_on)
         trace[port].push_back('{source: 3'(source), vc: 3'(vc), head: want.head});
-      if (rate_source == source && rate_vc == vc && window_open)
+      if (rate_source == source && rate_vcs[vc] && window_open)
         rate_flits++;
       if (watch_source == source && watch_vc == vc && watch_wait < 0) begin
         watch_wait = cycle - int'(want.arrival);
