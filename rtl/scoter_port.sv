@@ -65,6 +65,17 @@ module scoter_port
     reset <= reset_in;
   end
 
+  // Weights and smoothing shift are registered at the edge, because they
+  // come across the die from the AHB slave and feed the rank key's longest
+  // path.
+  logic [NUM_VCS*4-1:0] weight;
+  logic [2:0] shift;
+
+  always_ff @(posedge rclk) begin
+    weight <= cfg_weight;
+    shift <= cfg_shift;
+  end
+
   // input unit
   logic [NUM_VCS-1:0][GRANT_BITS-1:0] grants;
   logic [NUM_VCS-1:0][2:0] window_add;
@@ -140,8 +151,8 @@ module scoter_port
     .reset(reset),
     .tile_x(tile_x),
     .tile_y(tile_y),
-    .cfg_weight(cfg_weight),
-    .cfg_shift(cfg_shift),
+    .cfg_weight(weight),
+    .cfg_shift(shift),
     .grant_count(grants),
     .sent(sent),
     .arrive_count(arrive_count),
