@@ -134,6 +134,19 @@ if {[pins_over_limit] > 0} {
   route_changes $snapshot detours M2 M7 $out/route_eco $route_options {SS FF}
 }
 
+# setup
+# The rounds repair setup by sizes alone. Ends that still miss get a
+# repair that may also add buffers, which the raw rrst_n tree to the link
+# gates needs, since it crosses the die.
+if {[sta::worst_slack -max] < 0} {
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5
+  report_eco "setup, repaired"
+  route_changes $snapshot setup M2 M7 $out/route_eco $route_options {SS FF}
+  report_eco "setup, routed"
+}
+
 # hold
 # The constraints are read again on each extraction, so the input budgets
 # count from the mean clock arrival on the extracted wires here, as at
