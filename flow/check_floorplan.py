@@ -10,7 +10,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "che
 from layout import lef_sizes  # noqa: E402
 
 # Targets of the specification and the floorplan plan
-START_UTILIZATION = 0.46
+# Outline of RTL freeze, which the specification's die goal holds: rows and
+# sites of the partition's core
+OUTLINE = {"rows": [276.0], "sites": [3492.0]}
 PLACED_UTILIZATION = (0.44, 0.62)
 TOP_LAYER = 6
 PIN_LAYERS = {"M4", "M5", "M6"}
@@ -104,7 +106,7 @@ def read_settings(paths):
             text = handle.read()
         for name, value in re.findall(r"\b(FLOW_\w+_LAYERS)=(\S+)", text):
             settings[name] = value
-        for name, value in re.findall(r"^set (utilization|chains) (\S+)", text, re.M):
+        for name, value in re.findall(r"^set (rows|sites|chains) (\S+)", text, re.M):
             settings.setdefault(name, []).append(float(value))
     return settings
 
@@ -121,8 +123,9 @@ def check(design, sizes, settings):
             faults.append("settings: %s is not set" % name)
         elif int(value.split("-")[1].lstrip("M")) > TOP_LAYER:
             faults.append("settings: %s=%s goes above M%d" % (name, value, TOP_LAYER))
-    if settings.get("utilization") != [START_UTILIZATION]:
-        faults.append("settings: floorplan utilization %s, target %s" % (settings.get("utilization"), START_UTILIZATION))
+    for name, target in OUTLINE.items():
+        if settings.get(name) != target:
+            faults.append("settings: floorplan %s %s, target %s" % (name, settings.get(name), target))
     if any(value != SCAN_CHAINS for value in settings.get("chains", [])) or not settings.get("chains"):
         faults.append("settings: scan chains %s, target %d" % (settings.get("chains"), SCAN_CHAINS))
     high_layers = sorted(layer for layer in design["routed_layers"] if int(layer[1:]) > TOP_LAYER)
