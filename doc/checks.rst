@@ -84,7 +84,8 @@ recovery (run 012).
      - a notch outside the band; ``notch_bad.def`` (a 100 x 100 um corner)
      - pass, 23.3%; bad case 5.0%
    * - SLVT share
-     - each level's final DEF, the top's newest layout until it is routed
+     - each level's final DEF, the top's newest layout until it is routed,
+       and each level's B0 DEF (``checks-b0``)
      - at most 25% of the cells at each level
      - a larger share; ``slvt_bad.def`` (30%)
      - pass, partition 13.2%, top 24.0% (30.0% in run 010, before the

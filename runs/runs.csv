@@ -96,3 +96,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 024t1,scoter_rtr B0,B0 trial on run 023 (three rounds on sign-off's extraction; 81 pins over 100 ps),7.4,,5.1,,0,,024-top-extraction.rst
 024t2,scoter_rtr B0,B0 trial on run 023 (repair at 90 ps; stopped on router markers in round 2),,,,,4,,024-top-extraction.rst
 024b0,scoter_rtr B0,B0 on run 024 (five rounds; 90 pins over 100 ps; 4.45% changed),14.1,,5.1,,0,,024-top-extraction.rst
+025a,scoter_port,routed (mended RTL on the outline of RTL freeze; whole sign-off with --record: PASS),23.0,,10.4,,0,,025-rtl-mends.rst
+025a,scoter_rtr,routed (first top on the mended partition; route_eco on sign-off's extraction; weights' paths -44.0 ps; stopped),-44.0,,10.2,4883,0,,025-rtl-mends.rst
+025,scoter_port,routed (weights registered at the edge; whole sign-off with --record: PASS),9.7,,11.6,,0,,025-rtl-mends.rst
+025,scoter_rtr,routed (sign-off's timing at SS -68.1 ps on raw rrst_n; hold at FF +9.8 ps in the flow; IR not reached),-77.3,-6507,9.8,4499,,96665,025-rtl-mends.rst
+025b0,scoter_port B0,B0 on run 025 (0.29% changed; sign-off fails electrical on two port-driven pins),0.6,,8.7,,0,,025-rtl-mends.rst
