@@ -1314,6 +1314,17 @@ module scoter_rtr_tb;
     traffic_with_stalls(1200, 20);
   endtask
 
+  // flits a cycle that the VCs in a mask of one input send over a window
+  task automatic count_rate(input int source, input logic [NUM_VCS-1:0] vcs, input int window, output real rate);
+    links.rate_source = source;
+    links.rate_vcs = vcs;
+    links.rate_flits = 0;
+    links.window_open = 1'b1;
+    wait_cycles(window);
+    links.window_open = 1'b0;
+    rate = real'(links.rate_flits) / real'(window);
+  endtask
+
   // VC 2 of N alone sends back-to-back packets of one length to E, as
   // fast as its credits allow, so its 40 slots stay full. The window is a
   // multiple of the period of the output pattern (8 cycles for 4-flit
@@ -1330,13 +1341,7 @@ module scoter_rtr_tb;
     links.generate_outputs[NORTH] = 6'b000010;
     links.generate_on[NORTH] = 1'b1;
     wait_cycles(WARM_UP);
-    links.rate_source = NORTH;
-    links.rate_vcs = 6'b000100;
-    links.rate_flits = 0;
-    links.window_open = 1'b1;
-    wait_cycles(WINDOW);
-    links.window_open = 1'b0;
-    rate = real'(links.rate_flits) / real'(WINDOW);
+    count_rate(NORTH, 6'b000100, WINDOW, rate);
     note($sformatf("one VC alone, %0d-flit packets: %0.3f flits per cycle", length, rate));
     if (rate < expected - TOLERANCE || rate > expected + TOLERANCE)
       fail($sformatf("one VC alone sends %0.3f flits per cycle in %0d-flit packets, expected %0.3f", rate, length,
@@ -1367,13 +1372,7 @@ module scoter_rtr_tb;
     links.generate_on[NORTH] = 1'b1;
     wait_cycles(WARM_UP);
 
-    links.rate_source = NORTH;
-    links.rate_vcs = 6'b000111;
-    links.rate_flits = 0;
-    links.window_open = 1'b1;
-    wait_cycles(WINDOW);
-    links.window_open = 1'b0;
-    rate = real'(links.rate_flits) / real'(WINDOW);
+    count_rate(NORTH, 6'b000111, WINDOW, rate);
     note($sformatf("three VCs of one input, 9-flit packets: %0.3f flits per cycle", rate));
     if (rate < LEAST)
       fail($sformatf("three VCs of one input send %0.3f flits per cycle, expected at least %0.2f", rate, LEAST));
@@ -1397,13 +1396,7 @@ module scoter_rtr_tb;
     while (links.delivered[NORTH][1] == 0 && cycle - start < 200)
       @(posedge rclk);
     wait_cycles(40);
-    links.rate_source = NORTH;
-    links.rate_vcs = 6'b000010;
-    links.rate_flits = 0;
-    links.window_open = 1'b1;
-    wait_cycles(WINDOW);
-    links.window_open = 1'b0;
-    rate = real'(links.rate_flits) / real'(WINDOW);
+    count_rate(NORTH, 6'b000010, WINDOW, rate);
     note($sformatf("one VC alone: %0.3f flits per cycle", rate));
     if (links.rate_flits < 2 * WINDOW - 4)
       fail($sformatf("one VC alone sends %0.3f flits per cycle, expected at least 2", rate));
