@@ -72,8 +72,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # The raw reset only gates link_out_valid and link_in_credit, with no
 # register on the way, and its release is synchronized at the top. The bound
-# counts from the pin to the neighbour's capture, so it takes in the link
-# output budget and leaves the gate about 360 ps.
+# counts from the router's pin to the neighbour's capture, so it takes in the
+# link output budget, and the input delay is the top's tree from its pin to
+# the farthest partition (261 ps to E in run 025). That leaves the gate
+# 141 ps.
+set_input_delay -clock rclk -max 250 [get_ports rrst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rrst_n]
 # The raw reset has no hold relation to rclk.
 set_false_path -hold -from [get_ports rrst_n]

@@ -164,8 +164,10 @@ picosecond of the cycle's 1081 ps.
 Partition outputs are loaded with 10 fF, which stands for the pin and about
 50 um of wire to the top's first repeater. The raw ``rrst_n`` reaches only the
 gates on ``link_out_valid`` and ``link_in_credit``, and it is bounded like the
-router's, from the pin to the neighbour's capture at one period. The link
-output budget of 720 ps is part of that bound, so the gate keeps about 360 ps.
+router's, from the router's pin to the neighbour's capture at one period. The
+link output budget of 720 ps is part of that bound, and an input delay of
+250 ps on ``rrst_n`` stands for the top's buffer tree from the router's pin to
+the farthest partition (261 ps to E in run 025), so the gate keeps 141 ps.
 
 In shift mode every port has a fifth of the 10 ns period outside, and
 ``rrst_n`` is bounded to one shift period.
