@@ -131,8 +131,15 @@ dict for {name iterms} $banks {
   # only its pin and the buffer drives the wire to the bank. Placed at the
   # bank, its wire of up to 39 um on the leaf's input net made that leaf's
   # 17 registers 31 ps late behind a BUFx2, some of them on port paths.
-  set leaf_location [$nearest getLocation]
-  $buffer setLocation [lindex $leaf_location 0] [lindex $leaf_location 1]
+  # A bank farther than 30 um gets its buffer halfway: in run 025 a 65 um
+  # wire from the leaf reached the bank's clock pins at 104.7 ps, over the
+  # later stepping's limit, which cannot touch the tree.
+  lassign [$nearest getLocation] buffer_x buffer_y
+  if {$distance > 30 * [$block getDbUnitsPerMicron]} {
+    set buffer_x [expr {($buffer_x + $x) / 2}]
+    set buffer_y [expr {($buffer_y + $y) / 2}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   puts [format "bank %s: buffer %s beside %s, %.1f um away" $name [$master getName] [$nearest getName] \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
