@@ -281,9 +281,9 @@ proc route_changes {snapshot step bottom top prefix route_options corners} {
 }
 
 # One round on the routed design, against the transition limit that is set:
-# drivers to larger sizes, repeaters where REPEATERS is 1, setup by sizes
-# with SETUP_MARGIN (ps), then route_changes. The clock tree is to be under
-# dont_touch.
+# drivers to larger sizes, input buffers to their pins, repeaters where
+# REPEATERS is 1, setup by sizes with SETUP_MARGIN (ps), then
+# route_changes. The clock tree is to be under dont_touch.
 proc eco_round {round repeaters setup_margin bottom top prefix route_options corners} {
   set snapshot [layout_snapshot]
   global_route -start_incremental
@@ -291,6 +291,9 @@ proc eco_round {round repeaters setup_margin bottom top prefix route_options cor
   foreach pass {1 2 3} {
     puts "route eco $round: [stronger_drivers] drivers to a larger size"
   }
+  # A port wire can go round after the first route: in run 025's partition
+  # B0, xbar_data[600] took 17.8 fF of wire to a buffer 13 um away.
+  puts "route eco $round: [buffers_to_ports] input buffers moved to their pins"
   if {$repeaters} { repair_design }
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $setup_margin -sequence {size}
