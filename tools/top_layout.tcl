@@ -11,3 +11,10 @@ set_global_route_estimate centers
 # violations at the turn of the lanes up to LLC in run 013. With one it
 # starts again from the wires it has for as long as the count falls.
 set top_route_options {-droute_time_limit 2700}
+
+# The top's core is mostly free room (55,664 um2 free, about six times its
+# own cells' area, in run 025), so cell area is priced low against period.
+# At the default price the repair on the routed top stopped with 292 ends
+# missing and sized four cells, each further step costing more area than
+# its gain was worth (RSZ-9933).
+set_opt_config -area_per_period 20
