@@ -123,28 +123,32 @@ proc repeaters_on_detours {} {
   return $added
 }
 
+# One repair on the routed top, then a route of the nets that it changed
+proc repair_step {step repair} {
+  global out route_options
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  uplevel #0 $repair
+  report_eco "$step, repaired"
+  route_changes $snapshot $step M2 M7 $out/route_eco $route_options {SS FF}
+  report_eco "$step, routed"
+}
+
 set ::transition_aim 140
 set_max_transition $::transition_aim [current_design]
 if {[pins_over_limit] > 0} {
-  set snapshot [layout_snapshot]
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  puts "route eco: [repeaters_on_detours] repeaters on detours"
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  route_changes $snapshot detours M2 M7 $out/route_eco $route_options {SS FF}
+  repair_step detours {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    puts "route eco: [repeaters_on_detours] repeaters on detours"
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
 }
 
 # setup
 # The rounds repair setup by sizes alone. Ends that still miss get a
-# repair that may also add buffers, which the raw rrst_n tree to the link
-# gates needs, since it crosses the die.
+# repair that may also add buffers.
 if {[sta::worst_slack -max] < 0} {
-  set snapshot [layout_snapshot]
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5
-  report_eco "setup, repaired"
-  route_changes $snapshot setup M2 M7 $out/route_eco $route_options {SS FF}
-  report_eco "setup, routed"
+  repair_step setup { repair_timing -setup -setup_margin 5 }
 }
 
 # hold
@@ -153,12 +157,7 @@ if {[sta::worst_slack -max] < 0} {
 # sign-off, and the link inputs' hold at FF shows as it will be judged.
 # The repair keeps the margin of the tree stage.
 if {[sta::worst_slack -min] < 10} {
-  set snapshot [layout_snapshot]
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 10
-  report_eco "hold, repaired"
-  route_changes $snapshot hold M2 M7 $out/route_eco $route_options {SS FF}
-  report_eco "hold, routed"
+  repair_step hold { repair_timing -hold -hold_margin 10 }
 }
 unset_dont_touch [get_nets $clock_nets]
 unset_dont_touch [clock_cells $clock_nets]
