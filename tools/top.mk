@@ -14,6 +14,10 @@ export FLOW_EXTRACTOR := $(EXTRACTOR) -no_splash -exit
 TOP_TOOL_SETTINGS := $(TOOLS_DIR)/top_layout.tcl
 export TOP_TOOL_SETTINGS
 
+# and for the top's B0 ECO, after those
+ECO_TOOL_SETTINGS := $(TOOLS_DIR)/eco_top_settings.tcl
+export ECO_TOOL_SETTINGS
+
 # repair on extracted wires after the top's detailed route
 TOP_ROUTED_REPAIR := $(TOOLS_DIR)/top_routed_repair.tcl
 export TOP_ROUTED_REPAIR
