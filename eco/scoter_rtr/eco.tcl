@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-foreach settings {FLOW_TOOL_SETTINGS TOP_TOOL_SETTINGS} {
+foreach settings {FLOW_TOOL_SETTINGS TOP_TOOL_SETTINGS ECO_TOOL_SETTINGS} {
   if {[info exists ::env($settings)]} { source $::env($settings) }
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
