@@ -1157,7 +1157,10 @@ module scoter_rtr_tb;
     int behind;
     int holder;
 
+    // Weight 2 on every VC keeps the keys equal, and a weight bit that one
+    // input loses shows as a lower ratio there.
     set_config(32'h0);
+    set_weight(32'h222222);
     full_rate();
     links.trace_on = 1'b1;
 
@@ -1235,6 +1238,7 @@ module scoter_rtr_tb;
 
     links.trace_on = 1'b0;
     set_config(CONFIG_DEFAULT);
+    set_weight(WEIGHT_DEFAULT);
   endtask
 
   task automatic run_packets();
@@ -1389,18 +1393,21 @@ module scoter_rtr_tb;
     real rate;
     int start;
 
-    // one VC alone at full rate
+    // each VC number alone at full rate
     full_rate();
-    links.queue_to(NORTH, 1, EAST, 700);
-    start = cycle;
-    while (links.delivered[NORTH][1] == 0 && cycle - start < 200)
-      @(posedge rclk);
-    wait_cycles(40);
-    count_rate(NORTH, 6'b000010, WINDOW, rate);
-    note($sformatf("one VC alone: %0.3f flits per cycle", rate));
-    if (links.rate_flits < 2 * WINDOW - 4)
-      fail($sformatf("one VC alone sends %0.3f flits per cycle, expected at least 2", rate));
-    wait_delivered(600, "one VC alone");
+    for (int step = 0; step < NUM_VCS; step++) begin
+      int vc = (step + 1) % NUM_VCS;
+      links.queue_to(NORTH, vc, EAST, 700);
+      start = cycle;
+      while (links.delivered[NORTH][vc] == 0 && cycle - start < 200)
+        @(posedge rclk);
+      wait_cycles(40);
+      count_rate(NORTH, 6'(1 << vc), WINDOW, rate);
+      note($sformatf("VC %0d alone: %0.3f flits per cycle", vc, rate));
+      if (links.rate_flits < 2 * WINDOW - 4)
+        fail($sformatf("VC %0d alone sends %0.3f flits per cycle, expected at least 2", vc, rate));
+      wait_delivered(600, "one VC alone");
+    end
 
     // one VC alone in back-to-back short packets
     one_vc_packets(4, 1.5);
