@@ -267,12 +267,55 @@ mutant-equiv`` runs the cases that it proves (see ``tools/``).
 
 The partition's own mutants check left mutants in the refill arbiter that
 change no flit, only how fast the windows refill. The three VCs of N in the
-``onevc`` run hold that rate. Copies of the arbiter with the line 75
-condition inverted, with line 76 stuck at 1 or with line 94 stuck at 0 all
-fall back to the older rule and give 3.36 flits a cycle, and the run fails
-them. A copy that inverts bit 0 of ``c`` in the line 75 subtraction gives
-3.40 and fails, but one that widens its outer cast to three bits gives 3.48
-and passes, so that mutant is caught only in the first form.
+``onevc`` run hold that rate, and ``onevc`` also runs every VC number alone
+at two flits a cycle. Copies of the arbiter with the line 75 condition
+inverted, with line 76 stuck at 1 or with line 94 stuck at 0 all fall back
+to the older rule and give 3.36 flits a cycle, and the run fails them, as it
+fails a copy in which VC 3 reads VC 0's bank 3 the wrong way at line 93
+(1.33 flits a cycle for VC 3 alone). A copy that inverts bit 0 of ``c`` in
+the line 75 subtraction gives 3.40 and fails, but one that widens its outer
+cast to three bits gives 3.48 and passes.
+
+The mutants checks of the top at commit ae6c9f7 and of the partition in
+run 025 left these survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - test, or why no port shows it
+   * - bit 1 of VC 5's weight stuck at 0 in W's edge register
+     - ``packets`` runs its rank-order cases with every weight at 2, so
+       that W's VC 5 ranks lower and leaves out of input order
+   * - bit 113 of the landing column's word inverted in LLC's VC 2 head
+       route
+     - The head route reads bits [6:0] of the word alone, so the bit drives
+       nothing.
+   * - the second bypass flit's sub-channel bit inverted in the lookup of
+       W's VC 1 head after next
+     - The wrong route reaches ``req_next_route`` only in the cycle in
+       which the current packet completes while the next packet's tail
+       arrives, and the allocator cannot yet cover that tail when it reads
+       this request, so it serves the next packet. The route is right one
+       edge later.
+   * - ``arrive_seq`` bit 4 stuck at 0 in VC 4's compare with 32
+     - ``arrive_seq`` counts 0 to 39, so bit 4 is 0 whenever bit 5 is set.
+   * - VC 5's ``req_tail`` without its reset
+     - It differs only in the first cycle of reset, while the allocator is
+       also in reset.
+   * - W's VC 4 tail write at slot 15 taken as always allowed
+     - the ``input_tail_write`` case above
+   * - six refill-arbiter mutants in E, S and the partition (lines 60, 75,
+       76, 94 and 105)
+     - no test: they change only the refill rate, and on the RTL the same
+       three-VC traffic gives 3.375 to 3.646 flits a cycle depending on the
+       rotation and bank phase that earlier traffic left, which covers the
+       mutants' rates
+
+The refill rate's dependence on history is a weakness of its own. Two VCs
+of N streaming long packets to two outputs gave 3.92 flits a cycle in some
+orders and 3.61 or 3.18 in others (VCs 1 and 4), on the RTL as it stands.
 
 Readings of the specification
 =============================
