@@ -101,3 +101,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 025,scoter_port,routed (weights registered at the edge; whole sign-off with --record: PASS),9.7,,11.6,,0,,025-rtl-mends.rst
 025,scoter_rtr,routed (sign-off's timing at SS -68.1 ps on raw rrst_n; hold at FF +9.8 ps in the flow; IR not reached),-77.3,-6507,9.8,4499,,96665,025-rtl-mends.rst
 025b0,scoter_port B0,B0 on run 025 (0.29% changed; sign-off fails electrical on two port-driven pins),0.6,,8.7,,0,,025-rtl-mends.rst
+026,scoter_port,routed (rrst_n bounded to 141 ps inside; whole sign-off with --record: PASS),8.1,,10.5,,0,7405,026-budgets-and-price.rst
+026b0,scoter_port B0,B0 on run 026 (0.15% changed; no pin over 100 ps; sign-off failed only its stale pending rows),7.3,,4.9,,0,7409,026-budgets-and-price.rst
+026,scoter_rtr,routed (area priced at 20% of a period; sign-off setup -21.1 ps and 48 pins over 140 ps; hold at FF passes),-26.4,-209.6,11.3,6638,,97354,026-budgets-and-price.rst
+026b0,scoter_rtr B0,B0 on run 026 (stopped in round 2: 234 pins over 100 ps; 3.4% changed by then),-18.5,,6.3,,,,026-budgets-and-price.rst
