@@ -128,8 +128,12 @@ A trial on branch ``trial-026`` carries two mends: ``tile_x`` and
 ``tile_y`` at 100 ps outside (the straps' wire, so that the partition's
 300 ps also holds the top's tree of them), and the setup step ahead of
 the slew rounds in ``route_eco``. Its tree stage read +0.4 ps at SS and its
-routed repair +6.4 ps, where this run read -44.8 and -50.1 ps. It had not
-reached ``route_eco`` when this record was written. The tree's balance
+routed repair +6.4 ps, where this run read -44.8 and -50.1 ps. Its
+``route_eco`` on sign-off's extraction started at -12.6 ps (28 ends, 52
+pins over 120 ps); the setup step took it to +1.1 ps, and the rounds left
+setup +1.1 ps at SS, hold +10.4 ps at FF, no end missing and one pin over
+140 ps (16 cells added, 164 resized and 20 moved by the rounds). Its final
+stage, GDS and sign-off were not run. The tree's balance
 point (the partitions' largest insertion delay rather than their mean
 arrival) is not mended.
 
