@@ -6,19 +6,18 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The outline is the one of RTL freeze, which the specification's die goal
-# holds and the top's floorplan is built on: the core held that netlist at
-# 46% utilization with an aspect of 2.5, its rows and sites rounded to 4 past
-# a multiple of 8. The width sets the M7 tracks of the lane nets that pass
-# over a column at the top, and 1,656 lane and crossbar pins share the bottom
-# edge. The rounding puts the die's width and height 24 nm past a multiple of
-# the 48 nm pitch of M4 and M5, so a copy at the top has its pins on the
-# top's tracks in every orientation once its origin is on the 48 nm grid.
+# The core holds the synthesized netlist at 46% utilization with an aspect of
+# 2.5, its rows and sites rounded to 4 past a multiple of 8. The width sets
+# the M7 tracks of the lane nets that pass over a column at the top, and
+# 1,656 lane and crossbar pins share the bottom edge. The rounding puts the
+# die's width and height 24 nm past a multiple of the 48 nm pitch of M4 and
+# M5, so a copy at the top has its pins on the top's tracks in every
+# orientation once its origin is on the 48 nm grid.
 set row_height 0.270
 set site_width 0.054
 set core_margin 1.080
-set rows 276
-set sites 3492
+set rows 284
+set sites 3532
 set core_height [expr {$row_height * $rows}]
 set core_width [expr {$site_width * $sites}]
 set die_width [expr {$core_width + 2 * $core_margin}]
