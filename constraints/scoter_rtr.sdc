@@ -56,7 +56,10 @@ foreach side {core llc} {
 }
 
 # mesh position, static straps of the tile
-set_input_delay {*}$router_clock -max 200 [get_ports {tile_x tile_y}]
+# The straps are tied at the tile's edge, so 100 ps stands for their wire.
+# The partition's 300 ps for these inputs must also hold the top's tree of
+# them to all six partitions, about 180 ps for 350 um (run 026).
+set_input_delay {*}$router_clock -max 100 [get_ports {tile_x tile_y}]
 set_input_delay {*}$router_clock -min 0 [get_ports {tile_x tile_y}]
 
 # AHB-Lite, with hrst_n released on hclk by the fabric

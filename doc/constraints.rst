@@ -61,8 +61,9 @@ or the fabric, so the router keeps the rest of the cycle.
      - ``hrst_n`` is released on hclk by the fabric
    * - ``tile_x``, ``tile_y``
      - rclk
-     - 200
-     - static straps of the tile
+     - 100
+     - static straps tied at the tile's edge; the partitions' 300 ps for
+       them also holds the top's tree to all six (about 180 ps in run 026)
    * - ``scan_in``, ``scan_out``
      - rclk, hclk (bit 52)
      - 300
