@@ -63,12 +63,31 @@ proc repeaters_to_partition_pins {} {
   return $moved
 }
 
+# One repair on the routed top, then a route of the nets that it changed
+proc repair_step {step repair} {
+  global out route_options
+  set snapshot [layout_snapshot]
+  global_route -start_incremental
+  uplevel #0 $repair
+  report_eco "$step, repaired"
+  route_changes $snapshot $step M2 M7 $out/route_eco $route_options {SS FF}
+  report_eco "$step, routed"
+}
+
+# setup
+# Ends that miss get a repair that may add buffers first, since the rounds
+# below repair setup by sizes alone. It comes ahead of them because its
+# buffers can drive long wires, whose slew the rounds then repair.
+set start [layout_snapshot]
+if {[sta::worst_slack -max] < 0} {
+  repair_step setup { repair_timing -setup -setup_margin 5 }
+}
+
 # Three rounds, repeaters in the first (eco/common.tcl), after the moves
 # above. Setup aims at 30 ps on sign-off's extraction. In the first trial
 # the repeaters of round 1 took a lane end from +15.7 to -90.6 ps once
 # routed (a new BUFx3 drove 34 fF at 143 ps), which sizes mended on the
 # real wires in round 2.
-set start [layout_snapshot]
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "route eco: [repeaters_to_partition_pins] repeaters moved to partition pins"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -123,17 +142,6 @@ proc repeaters_on_detours {} {
   return $added
 }
 
-# One repair on the routed top, then a route of the nets that it changed
-proc repair_step {step repair} {
-  global out route_options
-  set snapshot [layout_snapshot]
-  global_route -start_incremental
-  uplevel #0 $repair
-  report_eco "$step, repaired"
-  route_changes $snapshot $step M2 M7 $out/route_eco $route_options {SS FF}
-  report_eco "$step, routed"
-}
-
 set ::transition_aim 140
 set_max_transition $::transition_aim [current_design]
 if {[pins_over_limit] > 0} {
@@ -142,13 +150,6 @@ if {[pins_over_limit] > 0} {
     puts "route eco: [repeaters_on_detours] repeaters on detours"
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
-}
-
-# setup
-# The rounds repair setup by sizes alone. Ends that still miss get a
-# repair that may also add buffers.
-if {[sta::worst_slack -max] < 0} {
-  repair_step setup { repair_timing -setup -setup_margin 5 }
 }
 
 # hold
