@@ -95,6 +95,15 @@ foreach round {1 2 3} {
   eco_round $round [expr {$round == 1}] 30 M2 M7 $out/route_eco $route_options {SS FF}
 }
 
+# B0's transition limit
+# A last round grows the drivers of pins over B0's 100 ps, by sizes alone
+# and in their own flavour, so that the B0 ECO, which may change only 4% of
+# the top's instances, is left with few of them. Repeaters at 100 ps on the
+# routed top took thousands of buffers and the route did not recover.
+set ::transition_aim 100
+set_max_transition $::transition_aim [current_design]
+eco_round b0_limit 0 30 M2 M7 $out/route_eco $route_options {SS FF}
+
 # Repeaters on detours
 # A net whose straight line crosses a partition is routed round it, and
 # the repair places its repeaters by the straight line. In run 024 two such
