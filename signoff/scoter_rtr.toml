@@ -81,5 +81,5 @@ reason = "counter read data and error, held on rclk from the acknowledge until t
 # [power] below is written by flow/scoter_rtr/pdn.tcl (build/scoter_rtr/power_sources.toml):
 # three source points on each M9 strap piece under a bump pad.
 [power]
-sources.VDD = [["M9", 21.000, 11.500], ["M9", 21.000, 17.500], ["M9", 21.000, 23.500], ["M9", 13.000, 11.500], ["M9", 13.000, 17.500], ["M9", 13.000, 23.500], ["M9", 21.000, 78.683], ["M9", 21.000, 84.683], ["M9", 21.000, 90.683], ["M9", 13.000, 78.683], ["M9", 13.000, 84.683], ["M9", 13.000, 90.683], ["M9", 21.000, 145.866], ["M9", 21.000, 151.866], ["M9", 21.000, 157.866], ["M9", 13.000, 145.866], ["M9", 13.000, 151.866], ["M9", 13.000, 157.866], ["M9", 21.000, 213.049], ["M9", 21.000, 219.049], ["M9", 21.000, 225.049], ["M9", 13.000, 213.049], ["M9", 13.000, 219.049], ["M9", 13.000, 225.049], ["M9", 21.000, 280.232], ["M9", 21.000, 286.232], ["M9", 21.000, 292.232], ["M9", 13.000, 280.232], ["M9", 13.000, 286.232], ["M9", 13.000, 292.232], ["M9", 21.000, 347.415], ["M9", 21.000, 353.415], ["M9", 21.000, 359.415], ["M9", 13.000, 347.415], ["M9", 13.000, 353.415], ["M9", 13.000, 359.415], ["M9", 21.000, 414.598], ["M9", 21.000, 420.598], ["M9", 21.000, 426.598], ["M9", 13.000, 414.598], ["M9", 13.000, 420.598], ["M9", 13.000, 426.598], ["M9", 53.000, 45.092], ["M9", 53.000, 51.092], ["M9", 53.000, 57.092], ["M9", 45.000, 45.092], ["M9", 45.000, 51.092], ["M9", 45.000, 57.092], ["M9", 53.000, 112.275], ["M9", 53.000, 118.275], ["M9", 53.000, 124.275], ["M9", 45.000, 112.275], ["M9", 45.000, 118.275], ["M9", 45.000, 124.275], ["M9", 53.000, 179.458], ["M9", 53.000, 185.458], ["M9", 53.000, 191.458], ["M9", 45.000, 179.458], ["M9", 45.000, 185.458], ["M9", 45.000, 191.458], ["M9", 53.000, 246.641], ["M9", 53.000, 252.641], ["M9", 53.000, 258.641], ["M9", 45.000, 246.641], ["M9", 45.000, 252.641], ["M9", 45.000, 258.641], ["M9", 53.000, 313.824], ["M9", 53.000, 319.824], ["M9", 53.000, 325.824], ["M9", 45.000, 313.824], ["M9", 45.000, 319.824], ["M9", 45.000, 325.824], ["M9", 53.000, 381.007], ["M9", 53.000, 387.007], ["M9", 53.000, 393.007], ["M9", 45.000, 381.007], ["M9", 45.000, 387.007], ["M9", 45.000, 393.007], ["M9", 53.000, 448.190], ["M9", 53.000, 454.190], ["M9", 53.000, 460.190], ["M9", 45.000, 448.190], ["M9", 45.000, 454.190], ["M9", 45.000, 460.190], ["M9", 93.000, 11.500], ["M9", 93.000, 17.500], ["M9", 93.000, 23.500], ["M9", 85.000, 11.500], ["M9", 85.000, 17.500], ["M9", 85.000, 23.500], ["M9", 77.000, 11.500], ["M9", 77.000, 17.500], ["M9", 77.000, 23.500], ["M9", 93.000, 78.683], ["M9", 93.000, 84.683], ["M9", 93.000, 90.683], ["M9", 85.000, 78.683], ["M9", 85.000, 84.683], ["M9", 85.000, 90.683], ["M9", 77.000, 78.683], ["M9", 77.000, 84.683], ["M9", 77.000, 90.683], ["M9", 93.000, 145.866], ["M9", 93.000, 151.866], ["M9", 93.000, 157.866], ["M9", 85.000, 145.866], ["M9", 85.000, 151.866], ["M9", 85.000, 157.866], ["M9", 77.000, 145.866], ["M9", 77.000, 151.866], ["M9", 77.000, 157.866], ["M9", 93.000, 213.049], ["M9", 93.000, 219.049], ["M9", 93.000, 225.049], ["M9", 85.000, 213.049], ["M9", 85.000, 219.049], ["M9", 85.000, 225.049], ["M9", 77.000, 213.049], ["M9", 77.000, 219.049], ["M9", 77.000, 225.049], ["M9", 93.000, 280.232], ["M9", 93.000, 286.232], ["M9", 93.000, 292.232], ["M9", 85.000, 280.232], ["M9", 85.000, 286.232], ["M9", 85.000, 292.232], ["M9", 77.000, 280.232], ["M9", 77.000, 286.232], ["M9", 77.000, 292.232], ["M9", 93.000, 347.415], ["M9", 93.000, 353.415], ["M9", 93.000, 359.415], ["M9", 85.000, 347.415], ["M9", 85.000, 353.415], ["M9", 85.000, 359.415], ["M9", 77.000, 347.415], ["M9", 77.000, 353.415], ["M9", 77.000, 359.415], ["M9", 93.000, 414.598], ["M9", 93.000, 420.598], ["M9", 93.000, 426.598], ["M9", 85.000, 414.598], ["M9", 85.000, 420.598], ["M9", 85.000, 426.598], ["M9", 77.000, 414.598], ["M9", 77.000, 420.598], ["M9", 77.000, 426.598], ["M9", 125.000, 45.092], ["M9", 125.000, 51.092], ["M9", 125.000, 57.092], ["M9", 117.000, 45.092], ["M9", 117.000, 51.092], ["M9", 117.000, 57.092], ["M9", 125.000, 112.275], ["M9", 125.000, 118.275], ["M9", 125.000, 124.275], ["M9", 117.000, 112.275], ["M9", 117.000, 118.275], ["M9", 117.000, 124.275], ["M9", 125.000, 179.458], ["M9", 125.000, 185.458], ["M9", 125.000, 191.458], ["M9", 117.000, 179.458], ["M9", 117.000, 185.458], ["M9", 117.000, 191.458], ["M9", 125.000, 246.641], ["M9", 125.000, 252.641], ["M9", 125.000, 258.641], ["M9", 117.000, 246.641], ["M9", 117.000, 252.641], ["M9", 117.000, 258.641], ["M9", 125.000, 313.824], ["M9", 125.000, 319.824], ["M9", 125.000, 325.824], ["M9", 117.000, 313.824], ["M9", 117.000, 319.824], ["M9", 117.000, 325.824], ["M9", 125.000, 381.007], ["M9", 125.000, 387.007], ["M9", 125.000, 393.007], ["M9", 117.000, 381.007], ["M9", 117.000, 387.007], ["M9", 117.000, 393.007], ["M9", 125.000, 448.190], ["M9", 125.000, 454.190], ["M9", 125.000, 460.190], ["M9", 117.000, 448.190], ["M9", 117.000, 454.190], ["M9", 117.000, 460.190], ["M9", 157.000, 11.500], ["M9", 157.000, 17.500], ["M9", 157.000, 23.500], ["M9", 149.000, 11.500], ["M9", 149.000, 17.500], ["M9", 149.000, 23.500], ["M9", 157.000, 78.683], ["M9", 157.000, 84.683], ["M9", 157.000, 90.683], ["M9", 149.000, 78.683], ["M9", 149.000, 84.683], ["M9", 149.000, 90.683], ["M9", 157.000, 145.866], ["M9", 157.000, 151.866], ["M9", 157.000, 157.866], ["M9", 149.000, 145.866], ["M9", 149.000, 151.866], ["M9", 149.000, 157.866], ["M9", 157.000, 213.049], ["M9", 157.000, 219.049], ["M9", 157.000, 225.049], ["M9", 149.000, 213.049], ["M9", 149.000, 219.049], ["M9", 149.000, 225.049], ["M9", 157.000, 280.232], ["M9", 157.000, 286.232], ["M9", 157.000, 292.232], ["M9", 149.000, 280.232], ["M9", 149.000, 286.232], ["M9", 149.000, 292.232], ["M9", 157.000, 347.415], ["M9", 157.000, 353.415], ["M9", 157.000, 359.415], ["M9", 149.000, 347.415], ["M9", 149.000, 353.415], ["M9", 149.000, 359.415], ["M9", 157.000, 414.598], ["M9", 157.000, 420.598], ["M9", 157.000, 426.598], ["M9", 149.000, 414.598], ["M9", 149.000, 420.598], ["M9", 149.000, 426.598], ["M9", 189.000, 45.092], ["M9", 189.000, 51.092], ["M9", 189.000, 57.092], ["M9", 181.000, 45.092], ["M9", 181.000, 51.092], ["M9", 181.000, 57.092], ["M9", 189.000, 112.275], ["M9", 189.000, 118.275], ["M9", 189.000, 124.275], ["M9", 181.000, 112.275], ["M9", 181.000, 118.275], ["M9", 181.000, 124.275], ["M9", 189.000, 179.458], ["M9", 189.000, 185.458], ["M9", 189.000, 191.458], ["M9", 181.000, 179.458], ["M9", 181.000, 185.458], ["M9", 181.000, 191.458], ["M9", 189.000, 246.641], ["M9", 189.000, 252.641], ["M9", 189.000, 258.641], ["M9", 181.000, 246.641], ["M9", 181.000, 252.641], ["M9", 181.000, 258.641], ["M9", 189.000, 313.824], ["M9", 189.000, 319.824], ["M9", 189.000, 325.824], ["M9", 181.000, 313.824], ["M9", 181.000, 319.824], ["M9", 181.000, 325.824], ["M9", 189.000, 381.007], ["M9", 189.000, 387.007], ["M9", 189.000, 393.007], ["M9", 181.000, 381.007], ["M9", 181.000, 387.007], ["M9", 181.000, 393.007], ["M9", 189.000, 448.190], ["M9", 189.000, 454.190], ["M9", 189.000, 460.190], ["M9", 181.000, 448.190], ["M9", 181.000, 454.190], ["M9", 181.000, 460.190], ["M9", 221.000, 11.500], ["M9", 221.000, 17.500], ["M9", 221.000, 23.500], ["M9", 213.000, 11.500], ["M9", 213.000, 17.500], ["M9", 213.000, 23.500], ["M9", 221.000, 78.683], ["M9", 221.000, 84.683], ["M9", 221.000, 90.683], ["M9", 213.000, 78.683], ["M9", 213.000, 84.683], ["M9", 213.000, 90.683], ["M9", 221.000, 145.866], ["M9", 221.000, 151.866], ["M9", 221.000, 157.866], ["M9", 213.000, 145.866], ["M9", 213.000, 151.866], ["M9", 213.000, 157.866], ["M9", 221.000, 213.049], ["M9", 221.000, 219.049], ["M9", 221.000, 225.049], ["M9", 213.000, 213.049], ["M9", 213.000, 219.049], ["M9", 213.000, 225.049], ["M9", 221.000, 280.232], ["M9", 221.000, 286.232], ["M9", 221.000, 292.232], ["M9", 213.000, 280.232], ["M9", 213.000, 286.232], ["M9", 213.000, 292.232], ["M9", 221.000, 347.415], ["M9", 221.000, 353.415], ["M9", 221.000, 359.415], ["M9", 213.000, 347.415], ["M9", 213.000, 353.415], ["M9", 213.000, 359.415], ["M9", 221.000, 414.598], ["M9", 221.000, 420.598], ["M9", 221.000, 426.598], ["M9", 213.000, 414.598], ["M9", 213.000, 420.598], ["M9", 213.000, 426.598], ["M9", 253.000, 45.092], ["M9", 253.000, 51.092], ["M9", 253.000, 57.092], ["M9", 245.000, 45.092], ["M9", 245.000, 51.092], ["M9", 245.000, 57.092], ["M9", 253.000, 112.275], ["M9", 253.000, 118.275], ["M9", 253.000, 124.275], ["M9", 245.000, 112.275], ["M9", 245.000, 118.275], ["M9", 245.000, 124.275], ["M9", 253.000, 179.458], ["M9", 253.000, 185.458], ["M9", 253.000, 191.458], ["M9", 245.000, 179.458], ["M9", 245.000, 185.458], ["M9", 245.000, 191.458], ["M9", 293.000, 11.500], ["M9", 293.000, 17.500], ["M9", 293.000, 23.500], ["M9", 285.000, 11.500], ["M9", 285.000, 17.500], ["M9", 285.000, 23.500], ["M9", 277.000, 11.500], ["M9", 277.000, 17.500], ["M9", 277.000, 23.500], ["M9", 293.000, 78.683], ["M9", 293.000, 84.683], ["M9", 293.000, 90.683], ["M9", 285.000, 78.683], ["M9", 285.000, 84.683], ["M9", 285.000, 90.683], ["M9", 277.000, 78.683], ["M9", 277.000, 84.683], ["M9", 277.000, 90.683], ["M9", 293.000, 145.866], ["M9", 293.000, 151.866], ["M9", 293.000, 157.866], ["M9", 285.000, 145.866], ["M9", 285.000, 151.866], ["M9", 285.000, 157.866], ["M9", 277.000, 145.866], ["M9", 277.000, 151.866], ["M9", 277.000, 157.866], ["M9", 293.000, 213.049], ["M9", 293.000, 219.049], ["M9", 293.000, 225.049], ["M9", 285.000, 213.049], ["M9", 285.000, 219.049], ["M9", 285.000, 225.049], ["M9", 277.000, 213.049], ["M9", 277.000, 219.049], ["M9", 277.000, 225.049], ["M9", 325.000, 45.092], ["M9", 325.000, 51.092], ["M9", 325.000, 57.092], ["M9", 317.000, 45.092], ["M9", 317.000, 51.092], ["M9", 317.000, 57.092], ["M9", 325.000, 112.275], ["M9", 325.000, 118.275], ["M9", 325.000, 124.275], ["M9", 317.000, 112.275], ["M9", 317.000, 118.275], ["M9", 317.000, 124.275], ["M9", 325.000, 179.458], ["M9", 325.000, 185.458], ["M9", 325.000, 191.458], ["M9", 317.000, 179.458], ["M9", 317.000, 185.458], ["M9", 317.000, 191.458], ["M9", 357.000, 11.500], ["M9", 357.000, 17.500], ["M9", 357.000, 23.500], ["M9", 349.000, 11.500], ["M9", 349.000, 17.500], ["M9", 349.000, 23.500], ["M9", 357.000, 78.683], ["M9", 357.000, 84.683], ["M9", 357.000, 90.683], ["M9", 349.000, 78.683], ["M9", 349.000, 84.683], ["M9", 349.000, 90.683], ["M9", 357.000, 145.866], ["M9", 357.000, 151.866], ["M9", 357.000, 157.866], ["M9", 349.000, 145.866], ["M9", 349.000, 151.866], ["M9", 349.000, 157.866], ["M9", 357.000, 213.049], ["M9", 357.000, 219.049], ["M9", 357.000, 225.049], ["M9", 349.000, 213.049], ["M9", 349.000, 219.049], ["M9", 349.000, 225.049], ["M9", 389.000, 45.092], ["M9", 389.000, 51.092], ["M9", 389.000, 57.092], ["M9", 381.000, 45.092], ["M9", 381.000, 51.092], ["M9", 381.000, 57.092], ["M9", 389.000, 112.275], ["M9", 389.000, 118.275], ["M9", 389.000, 124.275], ["M9", 381.000, 112.275], ["M9", 381.000, 118.275], ["M9", 381.000, 124.275], ["M9", 389.000, 179.458], ["M9", 389.000, 185.458], ["M9", 389.000, 191.458], ["M9", 381.000, 179.458], ["M9", 381.000, 185.458], ["M9", 381.000, 191.458], ["M9", 421.000, 11.500], ["M9", 421.000, 17.500], ["M9", 421.000, 23.500], ["M9", 413.000, 11.500], ["M9", 413.000, 17.500], ["M9", 413.000, 23.500], ["M9", 421.000, 78.683], ["M9", 421.000, 84.683], ["M9", 421.000, 90.683], ["M9", 413.000, 78.683], ["M9", 413.000, 84.683], ["M9", 413.000, 90.683], ["M9", 421.000, 145.866], ["M9", 421.000, 151.866], ["M9", 421.000, 157.866], ["M9", 413.000, 145.866], ["M9", 413.000, 151.866], ["M9", 413.000, 157.866], ["M9", 421.000, 213.049], ["M9", 421.000, 219.049], ["M9", 421.000, 225.049], ["M9", 413.000, 213.049], ["M9", 413.000, 219.049], ["M9", 413.000, 225.049]]
-sources.VSS = [["M9", 25.000, 45.092], ["M9", 25.000, 51.092], ["M9", 25.000, 57.092], ["M9", 17.000, 45.092], ["M9", 17.000, 51.092], ["M9", 17.000, 57.092], ["M9", 9.000, 45.092], ["M9", 9.000, 51.092], ["M9", 9.000, 57.092], ["M9", 25.000, 112.275], ["M9", 25.000, 118.275], ["M9", 25.000, 124.275], ["M9", 17.000, 112.275], ["M9", 17.000, 118.275], ["M9", 17.000, 124.275], ["M9", 9.000, 112.275], ["M9", 9.000, 118.275], ["M9", 9.000, 124.275], ["M9", 25.000, 179.458], ["M9", 25.000, 185.458], ["M9", 25.000, 191.458], ["M9", 17.000, 179.458], ["M9", 17.000, 185.458], ["M9", 17.000, 191.458], ["M9", 9.000, 179.458], ["M9", 9.000, 185.458], ["M9", 9.000, 191.458], ["M9", 25.000, 246.641], ["M9", 25.000, 252.641], ["M9", 25.000, 258.641], ["M9", 17.000, 246.641], ["M9", 17.000, 252.641], ["M9", 17.000, 258.641], ["M9", 9.000, 246.641], ["M9", 9.000, 252.641], ["M9", 9.000, 258.641], ["M9", 25.000, 313.824], ["M9", 25.000, 319.824], ["M9", 25.000, 325.824], ["M9", 17.000, 313.824], ["M9", 17.000, 319.824], ["M9", 17.000, 325.824], ["M9", 9.000, 313.824], ["M9", 9.000, 319.824], ["M9", 9.000, 325.824], ["M9", 25.000, 381.007], ["M9", 25.000, 387.007], ["M9", 25.000, 393.007], ["M9", 17.000, 381.007], ["M9", 17.000, 387.007], ["M9", 17.000, 393.007], ["M9", 9.000, 381.007], ["M9", 9.000, 387.007], ["M9", 9.000, 393.007], ["M9", 25.000, 448.190], ["M9", 25.000, 454.190], ["M9", 25.000, 460.190], ["M9", 17.000, 448.190], ["M9", 17.000, 454.190], ["M9", 17.000, 460.190], ["M9", 9.000, 448.190], ["M9", 9.000, 454.190], ["M9", 9.000, 460.190], ["M9", 57.000, 11.500], ["M9", 57.000, 17.500], ["M9", 57.000, 23.500], ["M9", 49.000, 11.500], ["M9", 49.000, 17.500], ["M9", 49.000, 23.500], ["M9", 57.000, 78.683], ["M9", 57.000, 84.683], ["M9", 57.000, 90.683], ["M9", 49.000, 78.683], ["M9", 49.000, 84.683], ["M9", 49.000, 90.683], ["M9", 57.000, 145.866], ["M9", 57.000, 151.866], ["M9", 57.000, 157.866], ["M9", 49.000, 145.866], ["M9", 49.000, 151.866], ["M9", 49.000, 157.866], ["M9", 57.000, 213.049], ["M9", 57.000, 219.049], ["M9", 57.000, 225.049], ["M9", 49.000, 213.049], ["M9", 49.000, 219.049], ["M9", 49.000, 225.049], ["M9", 57.000, 280.232], ["M9", 57.000, 286.232], ["M9", 57.000, 292.232], ["M9", 49.000, 280.232], ["M9", 49.000, 286.232], ["M9", 49.000, 292.232], ["M9", 57.000, 347.415], ["M9", 57.000, 353.415], ["M9", 57.000, 359.415], ["M9", 49.000, 347.415], ["M9", 49.000, 353.415], ["M9", 49.000, 359.415], ["M9", 57.000, 414.598], ["M9", 57.000, 420.598], ["M9", 57.000, 426.598], ["M9", 49.000, 414.598], ["M9", 49.000, 420.598], ["M9", 49.000, 426.598], ["M9", 89.000, 45.092], ["M9", 89.000, 51.092], ["M9", 89.000, 57.092], ["M9", 81.000, 45.092], ["M9", 81.000, 51.092], ["M9", 81.000, 57.092], ["M9", 89.000, 112.275], ["M9", 89.000, 118.275], ["M9", 89.000, 124.275], ["M9", 81.000, 112.275], ["M9", 81.000, 118.275], ["M9", 81.000, 124.275], ["M9", 89.000, 179.458], ["M9", 89.000, 185.458], ["M9", 89.000, 191.458], ["M9", 81.000, 179.458], ["M9", 81.000, 185.458], ["M9", 81.000, 191.458], ["M9", 89.000, 246.641], ["M9", 89.000, 252.641], ["M9", 89.000, 258.641], ["M9", 81.000, 246.641], ["M9", 81.000, 252.641], ["M9", 81.000, 258.641], ["M9", 89.000, 313.824], ["M9", 89.000, 319.824], ["M9", 89.000, 325.824], ["M9", 81.000, 313.824], ["M9", 81.000, 319.824], ["M9", 81.000, 325.824], ["M9", 89.000, 381.007], ["M9", 89.000, 387.007], ["M9", 89.000, 393.007], ["M9", 81.000, 381.007], ["M9", 81.000, 387.007], ["M9", 81.000, 393.007], ["M9", 89.000, 448.190], ["M9", 89.000, 454.190], ["M9", 89.000, 460.190], ["M9", 81.000, 448.190], ["M9", 81.000, 454.190], ["M9", 81.000, 460.190], ["M9", 121.000, 11.500], ["M9", 121.000, 17.500], ["M9", 121.000, 23.500], ["M9", 113.000, 11.500], ["M9", 113.000, 17.500], ["M9", 113.000, 23.500], ["M9", 121.000, 78.683], ["M9", 121.000, 84.683], ["M9", 121.000, 90.683], ["M9", 113.000, 78.683], ["M9", 113.000, 84.683], ["M9", 113.000, 90.683], ["M9", 121.000, 145.866], ["M9", 121.000, 151.866], ["M9", 121.000, 157.866], ["M9", 113.000, 145.866], ["M9", 113.000, 151.866], ["M9", 113.000, 157.866], ["M9", 121.000, 213.049], ["M9", 121.000, 219.049], ["M9", 121.000, 225.049], ["M9", 113.000, 213.049], ["M9", 113.000, 219.049], ["M9", 113.000, 225.049], ["M9", 121.000, 280.232], ["M9", 121.000, 286.232], ["M9", 121.000, 292.232], ["M9", 113.000, 280.232], ["M9", 113.000, 286.232], ["M9", 113.000, 292.232], ["M9", 121.000, 347.415], ["M9", 121.000, 353.415], ["M9", 121.000, 359.415], ["M9", 113.000, 347.415], ["M9", 113.000, 353.415], ["M9", 113.000, 359.415], ["M9", 121.000, 414.598], ["M9", 121.000, 420.598], ["M9", 121.000, 426.598], ["M9", 113.000, 414.598], ["M9", 113.000, 420.598], ["M9", 113.000, 426.598], ["M9", 153.000, 45.092], ["M9", 153.000, 51.092], ["M9", 153.000, 57.092], ["M9", 145.000, 45.092], ["M9", 145.000, 51.092], ["M9", 145.000, 57.092], ["M9", 153.000, 112.275], ["M9", 153.000, 118.275], ["M9", 153.000, 124.275], ["M9", 145.000, 112.275], ["M9", 145.000, 118.275], ["M9", 145.000, 124.275], ["M9", 153.000, 179.458], ["M9", 153.000, 185.458], ["M9", 153.000, 191.458], ["M9", 145.000, 179.458], ["M9", 145.000, 185.458], ["M9", 145.000, 191.458], ["M9", 153.000, 246.641], ["M9", 153.000, 252.641], ["M9", 153.000, 258.641], ["M9", 145.000, 246.641], ["M9", 145.000, 252.641], ["M9", 145.000, 258.641], ["M9", 153.000, 313.824], ["M9", 153.000, 319.824], ["M9", 153.000, 325.824], ["M9", 145.000, 313.824], ["M9", 145.000, 319.824], ["M9", 145.000, 325.824], ["M9", 153.000, 381.007], ["M9", 153.000, 387.007], ["M9", 153.000, 393.007], ["M9", 145.000, 381.007], ["M9", 145.000, 387.007], ["M9", 145.000, 393.007], ["M9", 153.000, 448.190], ["M9", 153.000, 454.190], ["M9", 153.000, 460.190], ["M9", 145.000, 448.190], ["M9", 145.000, 454.190], ["M9", 145.000, 460.190], ["M9", 193.000, 11.500], ["M9", 193.000, 17.500], ["M9", 193.000, 23.500], ["M9", 185.000, 11.500], ["M9", 185.000, 17.500], ["M9", 185.000, 23.500], ["M9", 177.000, 11.500], ["M9", 177.000, 17.500], ["M9", 177.000, 23.500], ["M9", 193.000, 78.683], ["M9", 193.000, 84.683], ["M9", 193.000, 90.683], ["M9", 185.000, 78.683], ["M9", 185.000, 84.683], ["M9", 185.000, 90.683], ["M9", 177.000, 78.683], ["M9", 177.000, 84.683], ["M9", 177.000, 90.683], ["M9", 193.000, 145.866], ["M9", 193.000, 151.866], ["M9", 193.000, 157.866], ["M9", 185.000, 145.866], ["M9", 185.000, 151.866], ["M9", 185.000, 157.866], ["M9", 177.000, 145.866], ["M9", 177.000, 151.866], ["M9", 177.000, 157.866], ["M9", 193.000, 213.049], ["M9", 193.000, 219.049], ["M9", 193.000, 225.049], ["M9", 185.000, 213.049], ["M9", 185.000, 219.049], ["M9", 185.000, 225.049], ["M9", 177.000, 213.049], ["M9", 177.000, 219.049], ["M9", 177.000, 225.049], ["M9", 193.000, 280.232], ["M9", 193.000, 286.232], ["M9", 193.000, 292.232], ["M9", 185.000, 280.232], ["M9", 185.000, 286.232], ["M9", 185.000, 292.232], ["M9", 177.000, 280.232], ["M9", 177.000, 286.232], ["M9", 177.000, 292.232], ["M9", 193.000, 347.415], ["M9", 193.000, 353.415], ["M9", 193.000, 359.415], ["M9", 185.000, 347.415], ["M9", 185.000, 353.415], ["M9", 185.000, 359.415], ["M9", 177.000, 347.415], ["M9", 177.000, 353.415], ["M9", 177.000, 359.415], ["M9", 193.000, 414.598], ["M9", 193.000, 420.598], ["M9", 193.000, 426.598], ["M9", 185.000, 414.598], ["M9", 185.000, 420.598], ["M9", 185.000, 426.598], ["M9", 177.000, 414.598], ["M9", 177.000, 420.598], ["M9", 177.000, 426.598], ["M9", 225.000, 45.092], ["M9", 225.000, 51.092], ["M9", 225.000, 57.092], ["M9", 217.000, 45.092], ["M9", 217.000, 51.092], ["M9", 217.000, 57.092], ["M9", 225.000, 112.275], ["M9", 225.000, 118.275], ["M9", 225.000, 124.275], ["M9", 217.000, 112.275], ["M9", 217.000, 118.275], ["M9", 217.000, 124.275], ["M9", 225.000, 179.458], ["M9", 225.000, 185.458], ["M9", 225.000, 191.458], ["M9", 217.000, 179.458], ["M9", 217.000, 185.458], ["M9", 217.000, 191.458], ["M9", 225.000, 246.641], ["M9", 225.000, 252.641], ["M9", 225.000, 258.641], ["M9", 217.000, 246.641], ["M9", 217.000, 252.641], ["M9", 217.000, 258.641], ["M9", 225.000, 313.824], ["M9", 225.000, 319.824], ["M9", 225.000, 325.824], ["M9", 217.000, 313.824], ["M9", 217.000, 319.824], ["M9", 217.000, 325.824], ["M9", 225.000, 381.007], ["M9", 225.000, 387.007], ["M9", 225.000, 393.007], ["M9", 217.000, 381.007], ["M9", 217.000, 387.007], ["M9", 217.000, 393.007], ["M9", 225.000, 448.190], ["M9", 225.000, 454.190], ["M9", 225.000, 460.190], ["M9", 217.000, 448.190], ["M9", 217.000, 454.190], ["M9", 217.000, 460.190], ["M9", 257.000, 11.500], ["M9", 257.000, 17.500], ["M9", 257.000, 23.500], ["M9", 249.000, 11.500], ["M9", 249.000, 17.500], ["M9", 249.000, 23.500], ["M9", 257.000, 78.683], ["M9", 257.000, 84.683], ["M9", 257.000, 90.683], ["M9", 249.000, 78.683], ["M9", 249.000, 84.683], ["M9", 249.000, 90.683], ["M9", 257.000, 145.866], ["M9", 257.000, 151.866], ["M9", 257.000, 157.866], ["M9", 249.000, 145.866], ["M9", 249.000, 151.866], ["M9", 249.000, 157.866], ["M9", 257.000, 213.049], ["M9", 257.000, 219.049], ["M9", 257.000, 225.049], ["M9", 249.000, 213.049], ["M9", 249.000, 219.049], ["M9", 249.000, 225.049], ["M9", 289.000, 45.092], ["M9", 289.000, 51.092], ["M9", 289.000, 57.092], ["M9", 281.000, 45.092], ["M9", 281.000, 51.092], ["M9", 281.000, 57.092], ["M9", 289.000, 112.275], ["M9", 289.000, 118.275], ["M9", 289.000, 124.275], ["M9", 281.000, 112.275], ["M9", 281.000, 118.275], ["M9", 281.000, 124.275], ["M9", 289.000, 179.458], ["M9", 289.000, 185.458], ["M9", 289.000, 191.458], ["M9", 281.000, 179.458], ["M9", 281.000, 185.458], ["M9", 281.000, 191.458], ["M9", 321.000, 11.500], ["M9", 321.000, 17.500], ["M9", 321.000, 23.500], ["M9", 313.000, 11.500], ["M9", 313.000, 17.500], ["M9", 313.000, 23.500], ["M9", 321.000, 78.683], ["M9", 321.000, 84.683], ["M9", 321.000, 90.683], ["M9", 313.000, 78.683], ["M9", 313.000, 84.683], ["M9", 313.000, 90.683], ["M9", 321.000, 145.866], ["M9", 321.000, 151.866], ["M9", 321.000, 157.866], ["M9", 313.000, 145.866], ["M9", 313.000, 151.866], ["M9", 313.000, 157.866], ["M9", 321.000, 213.049], ["M9", 321.000, 219.049], ["M9", 321.000, 225.049], ["M9", 313.000, 213.049], ["M9", 313.000, 219.049], ["M9", 313.000, 225.049], ["M9", 353.000, 45.092], ["M9", 353.000, 51.092], ["M9", 353.000, 57.092], ["M9", 345.000, 45.092], ["M9", 345.000, 51.092], ["M9", 345.000, 57.092], ["M9", 353.000, 112.275], ["M9", 353.000, 118.275], ["M9", 353.000, 124.275], ["M9", 345.000, 112.275], ["M9", 345.000, 118.275], ["M9", 345.000, 124.275], ["M9", 353.000, 179.458], ["M9", 353.000, 185.458], ["M9", 353.000, 191.458], ["M9", 345.000, 179.458], ["M9", 345.000, 185.458], ["M9", 345.000, 191.458], ["M9", 393.000, 11.500], ["M9", 393.000, 17.500], ["M9", 393.000, 23.500], ["M9", 385.000, 11.500], ["M9", 385.000, 17.500], ["M9", 385.000, 23.500], ["M9", 377.000, 11.500], ["M9", 377.000, 17.500], ["M9", 377.000, 23.500], ["M9", 393.000, 78.683], ["M9", 393.000, 84.683], ["M9", 393.000, 90.683], ["M9", 385.000, 78.683], ["M9", 385.000, 84.683], ["M9", 385.000, 90.683], ["M9", 377.000, 78.683], ["M9", 377.000, 84.683], ["M9", 377.000, 90.683], ["M9", 393.000, 145.866], ["M9", 393.000, 151.866], ["M9", 393.000, 157.866], ["M9", 385.000, 145.866], ["M9", 385.000, 151.866], ["M9", 385.000, 157.866], ["M9", 377.000, 145.866], ["M9", 377.000, 151.866], ["M9", 377.000, 157.866], ["M9", 393.000, 213.049], ["M9", 393.000, 219.049], ["M9", 393.000, 225.049], ["M9", 385.000, 213.049], ["M9", 385.000, 219.049], ["M9", 385.000, 225.049], ["M9", 377.000, 213.049], ["M9", 377.000, 219.049], ["M9", 377.000, 225.049], ["M9", 425.000, 45.092], ["M9", 425.000, 51.092], ["M9", 425.000, 57.092], ["M9", 417.000, 45.092], ["M9", 417.000, 51.092], ["M9", 417.000, 57.092], ["M9", 425.000, 112.275], ["M9", 425.000, 118.275], ["M9", 425.000, 124.275], ["M9", 417.000, 112.275], ["M9", 417.000, 118.275], ["M9", 417.000, 124.275], ["M9", 425.000, 179.458], ["M9", 425.000, 185.458], ["M9", 425.000, 191.458], ["M9", 417.000, 179.458], ["M9", 417.000, 185.458], ["M9", 417.000, 191.458]]
+sources.VDD = [["M9", 21.000, 11.500], ["M9", 21.000, 17.500], ["M9", 21.000, 23.500], ["M9", 13.000, 11.500], ["M9", 13.000, 17.500], ["M9", 13.000, 23.500], ["M9", 21.000, 80.012], ["M9", 21.000, 86.012], ["M9", 21.000, 92.012], ["M9", 13.000, 80.012], ["M9", 13.000, 86.012], ["M9", 13.000, 92.012], ["M9", 21.000, 148.525], ["M9", 21.000, 154.525], ["M9", 21.000, 160.525], ["M9", 13.000, 148.525], ["M9", 13.000, 154.525], ["M9", 13.000, 160.525], ["M9", 21.000, 217.037], ["M9", 21.000, 223.037], ["M9", 21.000, 229.037], ["M9", 13.000, 217.037], ["M9", 13.000, 223.037], ["M9", 13.000, 229.037], ["M9", 21.000, 285.549], ["M9", 21.000, 291.549], ["M9", 21.000, 297.549], ["M9", 13.000, 285.549], ["M9", 13.000, 291.549], ["M9", 13.000, 297.549], ["M9", 21.000, 354.062], ["M9", 21.000, 360.062], ["M9", 21.000, 366.062], ["M9", 13.000, 354.062], ["M9", 13.000, 360.062], ["M9", 13.000, 366.062], ["M9", 21.000, 422.574], ["M9", 21.000, 428.574], ["M9", 21.000, 434.574], ["M9", 13.000, 422.574], ["M9", 13.000, 428.574], ["M9", 13.000, 434.574], ["M9", 53.000, 45.756], ["M9", 53.000, 51.756], ["M9", 53.000, 57.756], ["M9", 45.000, 45.756], ["M9", 45.000, 51.756], ["M9", 45.000, 57.756], ["M9", 53.000, 114.268], ["M9", 53.000, 120.268], ["M9", 53.000, 126.268], ["M9", 45.000, 114.268], ["M9", 45.000, 120.268], ["M9", 45.000, 126.268], ["M9", 53.000, 182.781], ["M9", 53.000, 188.781], ["M9", 53.000, 194.781], ["M9", 45.000, 182.781], ["M9", 45.000, 188.781], ["M9", 45.000, 194.781], ["M9", 53.000, 251.293], ["M9", 53.000, 257.293], ["M9", 53.000, 263.293], ["M9", 45.000, 251.293], ["M9", 45.000, 257.293], ["M9", 45.000, 263.293], ["M9", 53.000, 319.805], ["M9", 53.000, 325.805], ["M9", 53.000, 331.805], ["M9", 45.000, 319.805], ["M9", 45.000, 325.805], ["M9", 45.000, 331.805], ["M9", 53.000, 388.318], ["M9", 53.000, 394.318], ["M9", 53.000, 400.318], ["M9", 45.000, 388.318], ["M9", 45.000, 394.318], ["M9", 45.000, 400.318], ["M9", 53.000, 456.830], ["M9", 53.000, 462.830], ["M9", 53.000, 468.830], ["M9", 45.000, 456.830], ["M9", 45.000, 462.830], ["M9", 45.000, 468.830], ["M9", 93.000, 11.500], ["M9", 93.000, 17.500], ["M9", 93.000, 23.500], ["M9", 85.000, 11.500], ["M9", 85.000, 17.500], ["M9", 85.000, 23.500], ["M9", 77.000, 11.500], ["M9", 77.000, 17.500], ["M9", 77.000, 23.500], ["M9", 93.000, 80.012], ["M9", 93.000, 86.012], ["M9", 93.000, 92.012], ["M9", 85.000, 80.012], ["M9", 85.000, 86.012], ["M9", 85.000, 92.012], ["M9", 77.000, 80.012], ["M9", 77.000, 86.012], ["M9", 77.000, 92.012], ["M9", 93.000, 148.525], ["M9", 93.000, 154.525], ["M9", 93.000, 160.525], ["M9", 85.000, 148.525], ["M9", 85.000, 154.525], ["M9", 85.000, 160.525], ["M9", 77.000, 148.525], ["M9", 77.000, 154.525], ["M9", 77.000, 160.525], ["M9", 93.000, 217.037], ["M9", 93.000, 223.037], ["M9", 93.000, 229.037], ["M9", 85.000, 217.037], ["M9", 85.000, 223.037], ["M9", 85.000, 229.037], ["M9", 77.000, 217.037], ["M9", 77.000, 223.037], ["M9", 77.000, 229.037], ["M9", 93.000, 285.549], ["M9", 93.000, 291.549], ["M9", 93.000, 297.549], ["M9", 85.000, 285.549], ["M9", 85.000, 291.549], ["M9", 85.000, 297.549], ["M9", 77.000, 285.549], ["M9", 77.000, 291.549], ["M9", 77.000, 297.549], ["M9", 93.000, 354.062], ["M9", 93.000, 360.062], ["M9", 93.000, 366.062], ["M9", 85.000, 354.062], ["M9", 85.000, 360.062], ["M9", 85.000, 366.062], ["M9", 77.000, 354.062], ["M9", 77.000, 360.062], ["M9", 77.000, 366.062], ["M9", 93.000, 422.574], ["M9", 93.000, 428.574], ["M9", 93.000, 434.574], ["M9", 85.000, 422.574], ["M9", 85.000, 428.574], ["M9", 85.000, 434.574], ["M9", 77.000, 422.574], ["M9", 77.000, 428.574], ["M9", 77.000, 434.574], ["M9", 125.000, 45.756], ["M9", 125.000, 51.756], ["M9", 125.000, 57.756], ["M9", 117.000, 45.756], ["M9", 117.000, 51.756], ["M9", 117.000, 57.756], ["M9", 125.000, 114.268], ["M9", 125.000, 120.268], ["M9", 125.000, 126.268], ["M9", 117.000, 114.268], ["M9", 117.000, 120.268], ["M9", 117.000, 126.268], ["M9", 125.000, 182.781], ["M9", 125.000, 188.781], ["M9", 125.000, 194.781], ["M9", 117.000, 182.781], ["M9", 117.000, 188.781], ["M9", 117.000, 194.781], ["M9", 125.000, 251.293], ["M9", 125.000, 257.293], ["M9", 125.000, 263.293], ["M9", 117.000, 251.293], ["M9", 117.000, 257.293], ["M9", 117.000, 263.293], ["M9", 125.000, 319.805], ["M9", 125.000, 325.805], ["M9", 125.000, 331.805], ["M9", 117.000, 319.805], ["M9", 117.000, 325.805], ["M9", 117.000, 331.805], ["M9", 125.000, 388.318], ["M9", 125.000, 394.318], ["M9", 125.000, 400.318], ["M9", 117.000, 388.318], ["M9", 117.000, 394.318], ["M9", 117.000, 400.318], ["M9", 125.000, 456.830], ["M9", 125.000, 462.830], ["M9", 125.000, 468.830], ["M9", 117.000, 456.830], ["M9", 117.000, 462.830], ["M9", 117.000, 468.830], ["M9", 157.000, 11.500], ["M9", 157.000, 17.500], ["M9", 157.000, 23.500], ["M9", 149.000, 11.500], ["M9", 149.000, 17.500], ["M9", 149.000, 23.500], ["M9", 157.000, 80.012], ["M9", 157.000, 86.012], ["M9", 157.000, 92.012], ["M9", 149.000, 80.012], ["M9", 149.000, 86.012], ["M9", 149.000, 92.012], ["M9", 157.000, 148.525], ["M9", 157.000, 154.525], ["M9", 157.000, 160.525], ["M9", 149.000, 148.525], ["M9", 149.000, 154.525], ["M9", 149.000, 160.525], ["M9", 157.000, 217.037], ["M9", 157.000, 223.037], ["M9", 157.000, 229.037], ["M9", 149.000, 217.037], ["M9", 149.000, 223.037], ["M9", 149.000, 229.037], ["M9", 157.000, 285.549], ["M9", 157.000, 291.549], ["M9", 157.000, 297.549], ["M9", 149.000, 285.549], ["M9", 149.000, 291.549], ["M9", 149.000, 297.549], ["M9", 157.000, 354.062], ["M9", 157.000, 360.062], ["M9", 157.000, 366.062], ["M9", 149.000, 354.062], ["M9", 149.000, 360.062], ["M9", 149.000, 366.062], ["M9", 157.000, 422.574], ["M9", 157.000, 428.574], ["M9", 157.000, 434.574], ["M9", 149.000, 422.574], ["M9", 149.000, 428.574], ["M9", 149.000, 434.574], ["M9", 189.000, 45.756], ["M9", 189.000, 51.756], ["M9", 189.000, 57.756], ["M9", 181.000, 45.756], ["M9", 181.000, 51.756], ["M9", 181.000, 57.756], ["M9", 189.000, 114.268], ["M9", 189.000, 120.268], ["M9", 189.000, 126.268], ["M9", 181.000, 114.268], ["M9", 181.000, 120.268], ["M9", 181.000, 126.268], ["M9", 189.000, 182.781], ["M9", 189.000, 188.781], ["M9", 189.000, 194.781], ["M9", 181.000, 182.781], ["M9", 181.000, 188.781], ["M9", 181.000, 194.781], ["M9", 189.000, 251.293], ["M9", 189.000, 257.293], ["M9", 189.000, 263.293], ["M9", 181.000, 251.293], ["M9", 181.000, 257.293], ["M9", 181.000, 263.293], ["M9", 189.000, 319.805], ["M9", 189.000, 325.805], ["M9", 189.000, 331.805], ["M9", 181.000, 319.805], ["M9", 181.000, 325.805], ["M9", 181.000, 331.805], ["M9", 189.000, 388.318], ["M9", 189.000, 394.318], ["M9", 189.000, 400.318], ["M9", 181.000, 388.318], ["M9", 181.000, 394.318], ["M9", 181.000, 400.318], ["M9", 189.000, 456.830], ["M9", 189.000, 462.830], ["M9", 189.000, 468.830], ["M9", 181.000, 456.830], ["M9", 181.000, 462.830], ["M9", 181.000, 468.830], ["M9", 229.000, 11.500], ["M9", 229.000, 17.500], ["M9", 229.000, 23.500], ["M9", 221.000, 11.500], ["M9", 221.000, 17.500], ["M9", 221.000, 23.500], ["M9", 213.000, 11.500], ["M9", 213.000, 17.500], ["M9", 213.000, 23.500], ["M9", 229.000, 80.012], ["M9", 229.000, 86.012], ["M9", 229.000, 92.012], ["M9", 221.000, 80.012], ["M9", 221.000, 86.012], ["M9", 221.000, 92.012], ["M9", 213.000, 80.012], ["M9", 213.000, 86.012], ["M9", 213.000, 92.012], ["M9", 229.000, 148.525], ["M9", 229.000, 154.525], ["M9", 229.000, 160.525], ["M9", 221.000, 148.525], ["M9", 221.000, 154.525], ["M9", 221.000, 160.525], ["M9", 213.000, 148.525], ["M9", 213.000, 154.525], ["M9", 213.000, 160.525], ["M9", 229.000, 217.037], ["M9", 229.000, 223.037], ["M9", 229.000, 229.037], ["M9", 221.000, 217.037], ["M9", 221.000, 223.037], ["M9", 221.000, 229.037], ["M9", 213.000, 217.037], ["M9", 213.000, 223.037], ["M9", 213.000, 229.037], ["M9", 229.000, 285.549], ["M9", 229.000, 291.549], ["M9", 229.000, 297.549], ["M9", 221.000, 285.549], ["M9", 221.000, 291.549], ["M9", 221.000, 297.549], ["M9", 213.000, 285.549], ["M9", 213.000, 291.549], ["M9", 213.000, 297.549], ["M9", 229.000, 354.062], ["M9", 229.000, 360.062], ["M9", 229.000, 366.062], ["M9", 221.000, 354.062], ["M9", 221.000, 360.062], ["M9", 221.000, 366.062], ["M9", 213.000, 354.062], ["M9", 213.000, 360.062], ["M9", 213.000, 366.062], ["M9", 229.000, 422.574], ["M9", 229.000, 428.574], ["M9", 229.000, 434.574], ["M9", 221.000, 422.574], ["M9", 221.000, 428.574], ["M9", 221.000, 434.574], ["M9", 213.000, 422.574], ["M9", 213.000, 428.574], ["M9", 213.000, 434.574], ["M9", 261.000, 45.756], ["M9", 261.000, 51.756], ["M9", 261.000, 57.756], ["M9", 253.000, 45.756], ["M9", 253.000, 51.756], ["M9", 253.000, 57.756], ["M9", 261.000, 114.268], ["M9", 261.000, 120.268], ["M9", 261.000, 126.268], ["M9", 253.000, 114.268], ["M9", 253.000, 120.268], ["M9", 253.000, 126.268], ["M9", 261.000, 182.781], ["M9", 261.000, 188.781], ["M9", 261.000, 194.781], ["M9", 253.000, 182.781], ["M9", 253.000, 188.781], ["M9", 253.000, 194.781], ["M9", 293.000, 11.500], ["M9", 293.000, 17.500], ["M9", 293.000, 23.500], ["M9", 285.000, 11.500], ["M9", 285.000, 17.500], ["M9", 285.000, 23.500], ["M9", 293.000, 80.012], ["M9", 293.000, 86.012], ["M9", 293.000, 92.012], ["M9", 285.000, 80.012], ["M9", 285.000, 86.012], ["M9", 285.000, 92.012], ["M9", 293.000, 148.525], ["M9", 293.000, 154.525], ["M9", 293.000, 160.525], ["M9", 285.000, 148.525], ["M9", 285.000, 154.525], ["M9", 285.000, 160.525], ["M9", 293.000, 217.037], ["M9", 293.000, 223.037], ["M9", 293.000, 229.037], ["M9", 285.000, 217.037], ["M9", 285.000, 223.037], ["M9", 285.000, 229.037], ["M9", 325.000, 45.756], ["M9", 325.000, 51.756], ["M9", 325.000, 57.756], ["M9", 317.000, 45.756], ["M9", 317.000, 51.756], ["M9", 317.000, 57.756], ["M9", 325.000, 114.268], ["M9", 325.000, 120.268], ["M9", 325.000, 126.268], ["M9", 317.000, 114.268], ["M9", 317.000, 120.268], ["M9", 317.000, 126.268], ["M9", 325.000, 182.781], ["M9", 325.000, 188.781], ["M9", 325.000, 194.781], ["M9", 317.000, 182.781], ["M9", 317.000, 188.781], ["M9", 317.000, 194.781], ["M9", 357.000, 11.500], ["M9", 357.000, 17.500], ["M9", 357.000, 23.500], ["M9", 349.000, 11.500], ["M9", 349.000, 17.500], ["M9", 349.000, 23.500], ["M9", 357.000, 80.012], ["M9", 357.000, 86.012], ["M9", 357.000, 92.012], ["M9", 349.000, 80.012], ["M9", 349.000, 86.012], ["M9", 349.000, 92.012], ["M9", 357.000, 148.525], ["M9", 357.000, 154.525], ["M9", 357.000, 160.525], ["M9", 349.000, 148.525], ["M9", 349.000, 154.525], ["M9", 349.000, 160.525], ["M9", 357.000, 217.037], ["M9", 357.000, 223.037], ["M9", 357.000, 229.037], ["M9", 349.000, 217.037], ["M9", 349.000, 223.037], ["M9", 349.000, 229.037], ["M9", 397.000, 45.756], ["M9", 397.000, 51.756], ["M9", 397.000, 57.756], ["M9", 389.000, 45.756], ["M9", 389.000, 51.756], ["M9", 389.000, 57.756], ["M9", 381.000, 45.756], ["M9", 381.000, 51.756], ["M9", 381.000, 57.756], ["M9", 397.000, 114.268], ["M9", 397.000, 120.268], ["M9", 397.000, 126.268], ["M9", 389.000, 114.268], ["M9", 389.000, 120.268], ["M9", 389.000, 126.268], ["M9", 381.000, 114.268], ["M9", 381.000, 120.268], ["M9", 381.000, 126.268], ["M9", 397.000, 182.781], ["M9", 397.000, 188.781], ["M9", 397.000, 194.781], ["M9", 389.000, 182.781], ["M9", 389.000, 188.781], ["M9", 389.000, 194.781], ["M9", 381.000, 182.781], ["M9", 381.000, 188.781], ["M9", 381.000, 194.781], ["M9", 429.000, 11.500], ["M9", 429.000, 17.500], ["M9", 429.000, 23.500], ["M9", 421.000, 11.500], ["M9", 421.000, 17.500], ["M9", 421.000, 23.500], ["M9", 429.000, 80.012], ["M9", 429.000, 86.012], ["M9", 429.000, 92.012], ["M9", 421.000, 80.012], ["M9", 421.000, 86.012], ["M9", 421.000, 92.012], ["M9", 429.000, 148.525], ["M9", 429.000, 154.525], ["M9", 429.000, 160.525], ["M9", 421.000, 148.525], ["M9", 421.000, 154.525], ["M9", 421.000, 160.525], ["M9", 429.000, 217.037], ["M9", 429.000, 223.037], ["M9", 429.000, 229.037], ["M9", 421.000, 217.037], ["M9", 421.000, 223.037], ["M9", 421.000, 229.037]]
+sources.VSS = [["M9", 25.000, 45.756], ["M9", 25.000, 51.756], ["M9", 25.000, 57.756], ["M9", 17.000, 45.756], ["M9", 17.000, 51.756], ["M9", 17.000, 57.756], ["M9", 9.000, 45.756], ["M9", 9.000, 51.756], ["M9", 9.000, 57.756], ["M9", 25.000, 114.268], ["M9", 25.000, 120.268], ["M9", 25.000, 126.268], ["M9", 17.000, 114.268], ["M9", 17.000, 120.268], ["M9", 17.000, 126.268], ["M9", 9.000, 114.268], ["M9", 9.000, 120.268], ["M9", 9.000, 126.268], ["M9", 25.000, 182.781], ["M9", 25.000, 188.781], ["M9", 25.000, 194.781], ["M9", 17.000, 182.781], ["M9", 17.000, 188.781], ["M9", 17.000, 194.781], ["M9", 9.000, 182.781], ["M9", 9.000, 188.781], ["M9", 9.000, 194.781], ["M9", 25.000, 251.293], ["M9", 25.000, 257.293], ["M9", 25.000, 263.293], ["M9", 17.000, 251.293], ["M9", 17.000, 257.293], ["M9", 17.000, 263.293], ["M9", 9.000, 251.293], ["M9", 9.000, 257.293], ["M9", 9.000, 263.293], ["M9", 25.000, 319.805], ["M9", 25.000, 325.805], ["M9", 25.000, 331.805], ["M9", 17.000, 319.805], ["M9", 17.000, 325.805], ["M9", 17.000, 331.805], ["M9", 9.000, 319.805], ["M9", 9.000, 325.805], ["M9", 9.000, 331.805], ["M9", 25.000, 388.318], ["M9", 25.000, 394.318], ["M9", 25.000, 400.318], ["M9", 17.000, 388.318], ["M9", 17.000, 394.318], ["M9", 17.000, 400.318], ["M9", 9.000, 388.318], ["M9", 9.000, 394.318], ["M9", 9.000, 400.318], ["M9", 25.000, 456.830], ["M9", 25.000, 462.830], ["M9", 25.000, 468.830], ["M9", 17.000, 456.830], ["M9", 17.000, 462.830], ["M9", 17.000, 468.830], ["M9", 9.000, 456.830], ["M9", 9.000, 462.830], ["M9", 9.000, 468.830], ["M9", 57.000, 11.500], ["M9", 57.000, 17.500], ["M9", 57.000, 23.500], ["M9", 49.000, 11.500], ["M9", 49.000, 17.500], ["M9", 49.000, 23.500], ["M9", 57.000, 80.012], ["M9", 57.000, 86.012], ["M9", 57.000, 92.012], ["M9", 49.000, 80.012], ["M9", 49.000, 86.012], ["M9", 49.000, 92.012], ["M9", 57.000, 148.525], ["M9", 57.000, 154.525], ["M9", 57.000, 160.525], ["M9", 49.000, 148.525], ["M9", 49.000, 154.525], ["M9", 49.000, 160.525], ["M9", 57.000, 217.037], ["M9", 57.000, 223.037], ["M9", 57.000, 229.037], ["M9", 49.000, 217.037], ["M9", 49.000, 223.037], ["M9", 49.000, 229.037], ["M9", 57.000, 285.549], ["M9", 57.000, 291.549], ["M9", 57.000, 297.549], ["M9", 49.000, 285.549], ["M9", 49.000, 291.549], ["M9", 49.000, 297.549], ["M9", 57.000, 354.062], ["M9", 57.000, 360.062], ["M9", 57.000, 366.062], ["M9", 49.000, 354.062], ["M9", 49.000, 360.062], ["M9", 49.000, 366.062], ["M9", 57.000, 422.574], ["M9", 57.000, 428.574], ["M9", 57.000, 434.574], ["M9", 49.000, 422.574], ["M9", 49.000, 428.574], ["M9", 49.000, 434.574], ["M9", 89.000, 45.756], ["M9", 89.000, 51.756], ["M9", 89.000, 57.756], ["M9", 81.000, 45.756], ["M9", 81.000, 51.756], ["M9", 81.000, 57.756], ["M9", 89.000, 114.268], ["M9", 89.000, 120.268], ["M9", 89.000, 126.268], ["M9", 81.000, 114.268], ["M9", 81.000, 120.268], ["M9", 81.000, 126.268], ["M9", 89.000, 182.781], ["M9", 89.000, 188.781], ["M9", 89.000, 194.781], ["M9", 81.000, 182.781], ["M9", 81.000, 188.781], ["M9", 81.000, 194.781], ["M9", 89.000, 251.293], ["M9", 89.000, 257.293], ["M9", 89.000, 263.293], ["M9", 81.000, 251.293], ["M9", 81.000, 257.293], ["M9", 81.000, 263.293], ["M9", 89.000, 319.805], ["M9", 89.000, 325.805], ["M9", 89.000, 331.805], ["M9", 81.000, 319.805], ["M9", 81.000, 325.805], ["M9", 81.000, 331.805], ["M9", 89.000, 388.318], ["M9", 89.000, 394.318], ["M9", 89.000, 400.318], ["M9", 81.000, 388.318], ["M9", 81.000, 394.318], ["M9", 81.000, 400.318], ["M9", 89.000, 456.830], ["M9", 89.000, 462.830], ["M9", 89.000, 468.830], ["M9", 81.000, 456.830], ["M9", 81.000, 462.830], ["M9", 81.000, 468.830], ["M9", 121.000, 11.500], ["M9", 121.000, 17.500], ["M9", 121.000, 23.500], ["M9", 113.000, 11.500], ["M9", 113.000, 17.500], ["M9", 113.000, 23.500], ["M9", 121.000, 80.012], ["M9", 121.000, 86.012], ["M9", 121.000, 92.012], ["M9", 113.000, 80.012], ["M9", 113.000, 86.012], ["M9", 113.000, 92.012], ["M9", 121.000, 148.525], ["M9", 121.000, 154.525], ["M9", 121.000, 160.525], ["M9", 113.000, 148.525], ["M9", 113.000, 154.525], ["M9", 113.000, 160.525], ["M9", 121.000, 217.037], ["M9", 121.000, 223.037], ["M9", 121.000, 229.037], ["M9", 113.000, 217.037], ["M9", 113.000, 223.037], ["M9", 113.000, 229.037], ["M9", 121.000, 285.549], ["M9", 121.000, 291.549], ["M9", 121.000, 297.549], ["M9", 113.000, 285.549], ["M9", 113.000, 291.549], ["M9", 113.000, 297.549], ["M9", 121.000, 354.062], ["M9", 121.000, 360.062], ["M9", 121.000, 366.062], ["M9", 113.000, 354.062], ["M9", 113.000, 360.062], ["M9", 113.000, 366.062], ["M9", 121.000, 422.574], ["M9", 121.000, 428.574], ["M9", 121.000, 434.574], ["M9", 113.000, 422.574], ["M9", 113.000, 428.574], ["M9", 113.000, 434.574], ["M9", 161.000, 45.756], ["M9", 161.000, 51.756], ["M9", 161.000, 57.756], ["M9", 153.000, 45.756], ["M9", 153.000, 51.756], ["M9", 153.000, 57.756], ["M9", 145.000, 45.756], ["M9", 145.000, 51.756], ["M9", 145.000, 57.756], ["M9", 161.000, 114.268], ["M9", 161.000, 120.268], ["M9", 161.000, 126.268], ["M9", 153.000, 114.268], ["M9", 153.000, 120.268], ["M9", 153.000, 126.268], ["M9", 145.000, 114.268], ["M9", 145.000, 120.268], ["M9", 145.000, 126.268], ["M9", 161.000, 182.781], ["M9", 161.000, 188.781], ["M9", 161.000, 194.781], ["M9", 153.000, 182.781], ["M9", 153.000, 188.781], ["M9", 153.000, 194.781], ["M9", 145.000, 182.781], ["M9", 145.000, 188.781], ["M9", 145.000, 194.781], ["M9", 161.000, 251.293], ["M9", 161.000, 257.293], ["M9", 161.000, 263.293], ["M9", 153.000, 251.293], ["M9", 153.000, 257.293], ["M9", 153.000, 263.293], ["M9", 145.000, 251.293], ["M9", 145.000, 257.293], ["M9", 145.000, 263.293], ["M9", 161.000, 319.805], ["M9", 161.000, 325.805], ["M9", 161.000, 331.805], ["M9", 153.000, 319.805], ["M9", 153.000, 325.805], ["M9", 153.000, 331.805], ["M9", 145.000, 319.805], ["M9", 145.000, 325.805], ["M9", 145.000, 331.805], ["M9", 161.000, 388.318], ["M9", 161.000, 394.318], ["M9", 161.000, 400.318], ["M9", 153.000, 388.318], ["M9", 153.000, 394.318], ["M9", 153.000, 400.318], ["M9", 145.000, 388.318], ["M9", 145.000, 394.318], ["M9", 145.000, 400.318], ["M9", 161.000, 456.830], ["M9", 161.000, 462.830], ["M9", 161.000, 468.830], ["M9", 153.000, 456.830], ["M9", 153.000, 462.830], ["M9", 153.000, 468.830], ["M9", 145.000, 456.830], ["M9", 145.000, 462.830], ["M9", 145.000, 468.830], ["M9", 193.000, 11.500], ["M9", 193.000, 17.500], ["M9", 193.000, 23.500], ["M9", 185.000, 11.500], ["M9", 185.000, 17.500], ["M9", 185.000, 23.500], ["M9", 193.000, 80.012], ["M9", 193.000, 86.012], ["M9", 193.000, 92.012], ["M9", 185.000, 80.012], ["M9", 185.000, 86.012], ["M9", 185.000, 92.012], ["M9", 193.000, 148.525], ["M9", 193.000, 154.525], ["M9", 193.000, 160.525], ["M9", 185.000, 148.525], ["M9", 185.000, 154.525], ["M9", 185.000, 160.525], ["M9", 193.000, 217.037], ["M9", 193.000, 223.037], ["M9", 193.000, 229.037], ["M9", 185.000, 217.037], ["M9", 185.000, 223.037], ["M9", 185.000, 229.037], ["M9", 193.000, 285.549], ["M9", 193.000, 291.549], ["M9", 193.000, 297.549], ["M9", 185.000, 285.549], ["M9", 185.000, 291.549], ["M9", 185.000, 297.549], ["M9", 193.000, 354.062], ["M9", 193.000, 360.062], ["M9", 193.000, 366.062], ["M9", 185.000, 354.062], ["M9", 185.000, 360.062], ["M9", 185.000, 366.062], ["M9", 193.000, 422.574], ["M9", 193.000, 428.574], ["M9", 193.000, 434.574], ["M9", 185.000, 422.574], ["M9", 185.000, 428.574], ["M9", 185.000, 434.574], ["M9", 225.000, 45.756], ["M9", 225.000, 51.756], ["M9", 225.000, 57.756], ["M9", 217.000, 45.756], ["M9", 217.000, 51.756], ["M9", 217.000, 57.756], ["M9", 225.000, 114.268], ["M9", 225.000, 120.268], ["M9", 225.000, 126.268], ["M9", 217.000, 114.268], ["M9", 217.000, 120.268], ["M9", 217.000, 126.268], ["M9", 225.000, 182.781], ["M9", 225.000, 188.781], ["M9", 225.000, 194.781], ["M9", 217.000, 182.781], ["M9", 217.000, 188.781], ["M9", 217.000, 194.781], ["M9", 225.000, 251.293], ["M9", 225.000, 257.293], ["M9", 225.000, 263.293], ["M9", 217.000, 251.293], ["M9", 217.000, 257.293], ["M9", 217.000, 263.293], ["M9", 225.000, 319.805], ["M9", 225.000, 325.805], ["M9", 225.000, 331.805], ["M9", 217.000, 319.805], ["M9", 217.000, 325.805], ["M9", 217.000, 331.805], ["M9", 225.000, 388.318], ["M9", 225.000, 394.318], ["M9", 225.000, 400.318], ["M9", 217.000, 388.318], ["M9", 217.000, 394.318], ["M9", 217.000, 400.318], ["M9", 225.000, 456.830], ["M9", 225.000, 462.830], ["M9", 225.000, 468.830], ["M9", 217.000, 456.830], ["M9", 217.000, 462.830], ["M9", 217.000, 468.830], ["M9", 257.000, 11.500], ["M9", 257.000, 17.500], ["M9", 257.000, 23.500], ["M9", 249.000, 11.500], ["M9", 249.000, 17.500], ["M9", 249.000, 23.500], ["M9", 257.000, 80.012], ["M9", 257.000, 86.012], ["M9", 257.000, 92.012], ["M9", 249.000, 80.012], ["M9", 249.000, 86.012], ["M9", 249.000, 92.012], ["M9", 257.000, 148.525], ["M9", 257.000, 154.525], ["M9", 257.000, 160.525], ["M9", 249.000, 148.525], ["M9", 249.000, 154.525], ["M9", 249.000, 160.525], ["M9", 257.000, 217.037], ["M9", 257.000, 223.037], ["M9", 257.000, 229.037], ["M9", 249.000, 217.037], ["M9", 249.000, 223.037], ["M9", 249.000, 229.037], ["M9", 289.000, 45.756], ["M9", 289.000, 51.756], ["M9", 289.000, 57.756], ["M9", 281.000, 45.756], ["M9", 281.000, 51.756], ["M9", 281.000, 57.756], ["M9", 289.000, 114.268], ["M9", 289.000, 120.268], ["M9", 289.000, 126.268], ["M9", 281.000, 114.268], ["M9", 281.000, 120.268], ["M9", 281.000, 126.268], ["M9", 289.000, 182.781], ["M9", 289.000, 188.781], ["M9", 289.000, 194.781], ["M9", 281.000, 182.781], ["M9", 281.000, 188.781], ["M9", 281.000, 194.781], ["M9", 329.000, 11.500], ["M9", 329.000, 17.500], ["M9", 329.000, 23.500], ["M9", 321.000, 11.500], ["M9", 321.000, 17.500], ["M9", 321.000, 23.500], ["M9", 329.000, 80.012], ["M9", 329.000, 86.012], ["M9", 329.000, 92.012], ["M9", 321.000, 80.012], ["M9", 321.000, 86.012], ["M9", 321.000, 92.012], ["M9", 329.000, 148.525], ["M9", 329.000, 154.525], ["M9", 329.000, 160.525], ["M9", 321.000, 148.525], ["M9", 321.000, 154.525], ["M9", 321.000, 160.525], ["M9", 329.000, 217.037], ["M9", 329.000, 223.037], ["M9", 329.000, 229.037], ["M9", 321.000, 217.037], ["M9", 321.000, 223.037], ["M9", 321.000, 229.037], ["M9", 361.000, 45.756], ["M9", 361.000, 51.756], ["M9", 361.000, 57.756], ["M9", 353.000, 45.756], ["M9", 353.000, 51.756], ["M9", 353.000, 57.756], ["M9", 361.000, 114.268], ["M9", 361.000, 120.268], ["M9", 361.000, 126.268], ["M9", 353.000, 114.268], ["M9", 353.000, 120.268], ["M9", 353.000, 126.268], ["M9", 361.000, 182.781], ["M9", 361.000, 188.781], ["M9", 361.000, 194.781], ["M9", 353.000, 182.781], ["M9", 353.000, 188.781], ["M9", 353.000, 194.781], ["M9", 393.000, 11.500], ["M9", 393.000, 17.500], ["M9", 393.000, 23.500], ["M9", 385.000, 11.500], ["M9", 385.000, 17.500], ["M9", 385.000, 23.500], ["M9", 393.000, 80.012], ["M9", 393.000, 86.012], ["M9", 393.000, 92.012], ["M9", 385.000, 80.012], ["M9", 385.000, 86.012], ["M9", 385.000, 92.012], ["M9", 393.000, 148.525], ["M9", 393.000, 154.525], ["M9", 393.000, 160.525], ["M9", 385.000, 148.525], ["M9", 385.000, 154.525], ["M9", 385.000, 160.525], ["M9", 393.000, 217.037], ["M9", 393.000, 223.037], ["M9", 393.000, 229.037], ["M9", 385.000, 217.037], ["M9", 385.000, 223.037], ["M9", 385.000, 229.037], ["M9", 425.000, 45.756], ["M9", 425.000, 51.756], ["M9", 425.000, 57.756], ["M9", 417.000, 45.756], ["M9", 417.000, 51.756], ["M9", 417.000, 57.756], ["M9", 425.000, 114.268], ["M9", 425.000, 120.268], ["M9", 425.000, 126.268], ["M9", 417.000, 114.268], ["M9", 417.000, 120.268], ["M9", 417.000, 126.268], ["M9", 425.000, 182.781], ["M9", 425.000, 188.781], ["M9", 425.000, 194.781], ["M9", 417.000, 182.781], ["M9", 417.000, 188.781], ["M9", 417.000, 194.781]]
