@@ -42,18 +42,17 @@ Margins
 Partition outline
 =================
 
-The partition's outline is the one of RTL freeze: its core held the netlist
-of that time at 46% utilization with an aspect of 2.5, and its rows and
-sites are rounded to 4 past a multiple of 8, which gave a core of 188.568 x
-74.520 um in a die of 190.728 x 76.680 um. The specification's die goal and
-the top's floorplan hold that outline, so the netlist of today starts at
-47.8%. Two reasons set the shape:
+The partition's core holds the synthesized netlist (38,037 cells, 6,723.3
+um2 with every flop counted as its scan twin) at 46% utilization with an
+aspect of 2.5. Its rows and sites are rounded to 4 past a multiple of 8,
+which gives 284 rows of 3,532 sites, a core of 190.728 x 76.680 um and a die
+of 192.888 x 78.840 um (15,207 um2). Two reasons set the shape:
 
 * The lanes of all six partitions (1,656 nets) pass over every partition of
   the left column on M7, so the partition's width sets the vertical tracks of
-  a column. At 185 um a column has 2,890 M7 tracks.
+  a column. At 192.9 um a column has 3,013 M7 tracks.
 * The 1,380 crossbar inputs and the 276 lane outputs share the bottom edge,
-  one M5 pin every 2.3 tracks. At the earlier 168 um they took every second
+  one M5 pin every 2.4 tracks. At the earlier 168 um they took every second
   track of the edge.
 
 The rounding puts both the width and the height 24 nm past a multiple of the
@@ -69,13 +68,10 @@ placed and stops the floorplan if one is off track.
 Outline
 =======
 
-The table below compares the plan with run 004g. Since run 005 the
-partition is 191.592 um wide (its routed outline after the request ports
-grew). From run 009 to run 017 the knee band was 65 um tall, with its
-upper 20 um free of cells, and the die 491.940 um tall. Since run 018 the
-band is 45 um tall again, which gives a die of 438.210 x 471.690 um
-(206,699 um2 of bounding box) with a notch of 206.550 x 223.290 um from
-(231.660, 248.400), 22.3% of the box, and 160,579 um2 of L.
+The table below compares the plan with the floorplan as built. The die is
+440.802 x 480.330 um (211,729 um2 of bounding box), with a notch of
+207.846 x 227.610 um from (232.956, 252.720), 22.3% of the box, and
+164,421 um2 of L.
 
 With a partition of width W and height H, the die is
 
@@ -94,19 +90,19 @@ um in x, one row of 0.270 um in y). The inner edge of the vertical arm lies
 
    * - item
      - plan (W = 140, H = 70)
-     - as built (W = 185.112, H = 76.680)
+     - as built (W = 192.888, H = 78.840)
    * - die
      - 335 x 445 um
-     - 425.250 x 471.960 um
+     - 440.802 x 480.330 um
    * - inner edge of the vertical arm
      - x = 180
-     - x = 225.180
+     - x = 232.956
    * - inner edge of the horizontal arm
      - y = 235
-     - y = 248.400
+     - y = 252.720
    * - notch
      - 155 x 210 um, 21.8% of the box
-     - 200.070 x 223.560 um, 22.3% of the box
+     - 207.846 x 227.610 um, 22.3% of the box
 
 The notch has no rows, a placement blockage and a routing obstruction on M1
 to M9. The obstruction lies on the notch's edges, except in front of the
@@ -138,27 +134,27 @@ a position that is already on the tracks.
      - left ring, then round the corner to the bottom edge
      - bottom ring
    * - ``u_port_w``
-     - (20.016, 131.712)
+     - (20.016, 133.872)
      - R0
      - left ring
      - channel to S
    * - ``u_port_llc``
-     - (20.016, 283.248)
+     - (20.016, 287.568)
      - MY
      - inner edge of the vertical arm
      - channel to the knee band
    * - ``u_port_n``
-     - (20.016, 374.928)
+     - (20.016, 381.408)
      - MX
      - left ring, then round the corner to the top edge
      - top ring
    * - ``u_port_e``
-     - (226.608, 40.032)
+     - (227.904, 40.032)
      - MY
      - right ring
      - bottom ring
    * - ``u_port_core``
-     - (226.608, 131.712)
+     - (227.904, 133.872)
      - R180
      - right ring, then round the corner to the inner edge
      - ring above Core
@@ -343,18 +339,18 @@ top. Upright, over one partition of the left column:
 
    * - resource
      - tracks
-   * - M7 over 185.112 um at 0.064 um
-     - 2,890
+   * - M7 over 192.888 um at 0.064 um
+     - 3,013
    * - less the M7 supply straps (0.544 um every 10.88 um)
-     - 2,700
+     - 2,815
    * - after the router's reserve of 15%
-     - 2,300
+     - 2,390
    * - 15 um channel between the columns, M3, M5 and M7, after the reserve
      - 750
    * - 20 um ring on the far side, after the reserve
      - 1,000
 
-The lanes need 1,656 of the 2,300 M7 tracks over each partition, and the
+The lanes need 1,656 of the 2,390 M7 tracks over each partition, and the
 allocator's nets run in the channel and the rings beside the column. With
 the allocator's pins spread along the top edge, a partition 168 um wide and
 the reserve at 25%, the nets over LLC needed about 2,060 tracks against

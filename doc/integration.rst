@@ -30,36 +30,29 @@ tag array can stand there.
    :header-rows: 1
 
    * - item
-     - runs 010 to 017
-     - after the floorplan change now being built
+     - value
    * - bounding box
-     - 438.210 x 491.940 um (215,573 um2)
-     - 438.210 x 471.690 um (206,699 um2)
-   * - notch, from (231.660, 248.400) um to the upper right corner
-     - 206.550 x 243.540 um, 23.3% of the box
-     - 206.550 x 223.290 um, 22.3% of the box
+     - 440.802 x 480.330 um (211,729 um2)
+   * - notch, from (232.956, 252.720) um to the upper right corner
+     - 207.846 x 227.610 um, 22.3% of the box
    * - area of the L
-     - 165,270 um2
-     - 160,579 um2
+     - 164,421 um2
 
-The change takes the 20 um strip without cells out of the allocator's knee
-band, so only the vertical arm gets shorter. The width, the notch's lower
-edge and the horizontal arm stay as they are. Coordinates are from the lower
-left corner of the bounding box::
+Coordinates are from the lower left corner of the bounding box::
 
       y (um)
-    491.940 +--------------------+
+    480.330 +--------------------+
             |  N     (MX)        |
             |                    |
             |  LLC   (MY)        |<- llc_*        notch, no cells and no wires
-            |                    |                206.550 x 243.540
+            |                    |                207.846 x 227.610
             |  knee band         |                                  core_*
-    248.400 |  u_alloc, u_ahb    +-------------------------------------vvvvvv+
+    252.720 |  u_alloc, u_ahb    +-------------------------------------vvvvvv+
             |  W     (R0)        |  Core  (R180)                             |
             |                    |                                           |
             |  S     (R0)        |  E     (MY)                               |
           0 +----------------------------------------------------------------+
-            0                 231.660                                   438.210
+            0                 232.956                                   440.802
                                                                         x (um)
 
 The layout of run 015, which runs 016 and 017 judged again:
