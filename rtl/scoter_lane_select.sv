@@ -81,6 +81,17 @@ module scoter_lane_select
     return level[lane-1] && !level[lane];
   endfunction
 
+  // Slot OFFSET places behind HEAD. The sum stays under twice the window
+  // depth, so one subtraction wraps it.
+  function automatic logic [2:0] slot_at(logic [2:0] head, int offset);
+    logic [3:0] slot;
+    slot = 4'(head) + 4'(offset);
+    if (slot >= 4'(WINDOW_DEPTH)) begin
+      slot = slot - 4'(WINDOW_DEPTH);
+    end
+    return slot[2:0];
+  endfunction
+
   // slot select of each lane
   logic [NUM_SUBCHANNELS-1:0][NUM_VCS-1:0][WINDOW_DEPTH-1:0] select;
   logic [NUM_SUBCHANNELS-1:0][NUM_VCS-1:0] owner;
@@ -93,7 +104,7 @@ module scoter_lane_select
         for (int i = 0; i <= l; i++) begin
           if (at_lane(base_level[v], l - i) && grant_level[v][i]) begin
             owner[l][v] = 1'b1;
-            select[l][v][(int'(head_slot[v]) + i) % WINDOW_DEPTH] = 1'b1;
+            select[l][v][slot_at(head_slot[v], i)] = 1'b1;
           end
         end
       end
