@@ -2,19 +2,19 @@ name,figure,value
 scoter_port,bench_head_latency_cycles,6
 scoter_port,bench_saturation_throughput,2.952
 scoter_port,bench_saturation_throughput_mix,2.823
-scoter_port,cell_area_um2,7404.76
-scoter_port,core_area_um2,14052.1
-scoter_port,die_area_um2,14625
+scoter_port,cell_area_um2,7294.16
+scoter_port,core_area_um2,14625
+scoter_port,die_area_um2,15207.3
 scoter_port,excepted_endpoints,32
 scoter_port,exceptions,8
-scoter_port,hold_slack_ns,0.010505
+scoter_port,hold_slack_ns,0.013261
 scoter_port,max_delays_ns,11.111
 scoter_port,period_ns,1.111
-scoter_port,power_mw,43.0938
-scoter_port,setup_slack_ns,0.008061
-scoter_port,synth_cells,37727
+scoter_port,power_mw,42.619
+scoter_port,setup_slack_ns,0.019626
+scoter_port,synth_cells,37756
 scoter_port,timed_endpoints,25090
-scoter_port,wire_length_um,430843
+scoter_port,wire_length_um,427880
 scoter_port_b0,bench_head_latency_cycles,6
 scoter_port_b0,bench_saturation_throughput,2.952
 scoter_port_b0,bench_saturation_throughput_mix,2.823
