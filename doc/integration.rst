@@ -317,8 +317,8 @@ reference clock edge.
      - 1.425 ns
    * - ``tile_x``, ``tile_y``
      - rclk
-     - 200 ps (static straps of the tile)
-     - 881 ps
+     - 100 ps (static straps, tied at the tile's edge)
+     - 981 ps
    * - ``scan_in``, ``scan_out``
      - rclk, hclk for bit 52
      - 300 ps

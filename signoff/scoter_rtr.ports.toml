@@ -17,11 +17,12 @@ input_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Mesh position straps, static in use.
+# Mesh position straps, static in use and tied at the tile's edge, so
+# 100 ps stands for their wire.
 [[timing.port]]
 name = ["tile_x*", "tile_y*"]
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
