@@ -220,8 +220,10 @@ Mutants
 =======
 
 The sign-off's mutants check of the top catches 28 of its 30 mutants drawn
-over all modules and 19 of the 20 in control logic. We worked the three
-survivors through the RTL and the specification, and none of them changes
+over all modules and 18 of the 20 in control logic (commit 151127c, on a
+clean clone). Its proof now finishes on the whole router, and it showed one
+earlier survivor, bit 113 of the landing column's word, to change no output.
+We worked three survivors through the RTL and the specification, and none of them changes
 what a port or register shows under traffic that keeps to the interface, so
 no run can catch them. Each has a target ``mutant-equiv-CASE`` that compares
 the module with a copy carrying the mutant (the edits are in
@@ -276,8 +278,8 @@ fails a copy in which VC 3 reads VC 0's bank 3 the wrong way at line 93
 the line 75 subtraction gives 3.40 and fails, but one that widens its outer
 cast to three bits gives 3.48 and passes.
 
-The mutants checks of the top at commit ae6c9f7 and of the partition in
-run 025 left these survivors:
+The mutants checks of the top at commit 151127c and of the partition in
+run 027 left these survivors:
 
 .. list-table::
    :header-rows: 1
@@ -285,27 +287,21 @@ run 025 left these survivors:
 
    * - mutant
      - test, or why no port shows it
-   * - bit 1 of VC 5's weight stuck at 0 in W's edge register
-     - ``packets`` runs its rank-order cases with every weight at 2, so
-       that W's VC 5 ranks lower and leaves out of input order
-   * - bit 113 of the landing column's word inverted in LLC's VC 2 head
-       route
-     - The head route reads bits [6:0] of the word alone, so the bit drives
-       nothing.
    * - the second bypass flit's sub-channel bit inverted in the lookup of
-       W's VC 1 head after next
+       W's VC 1 head after next (top)
      - The wrong route reaches ``req_next_route`` only in the cycle in
        which the current packet completes while the next packet's tail
        arrives, and the allocator cannot yet cover that tail when it reads
        this request, so it serves the next packet. The route is right one
        edge later.
+   * - W's VC 4 tail write at slot 15 taken as always allowed (top)
+     - the ``input_tail_write`` case above
    * - ``arrive_seq`` bit 4 stuck at 0 in VC 4's compare with 32
+       (partition)
      - ``arrive_seq`` counts 0 to 39, so bit 4 is 0 whenever bit 5 is set.
-   * - VC 5's ``req_tail`` without its reset
+   * - VC 5's ``req_tail`` without its reset (partition)
      - It differs only in the first cycle of reset, while the allocator is
        also in reset.
-   * - W's VC 4 tail write at slot 15 taken as always allowed
-     - the ``input_tail_write`` case above
    * - six refill-arbiter mutants in E, S and the partition (lines 60, 75,
        76, 94 and 105)
      - no test: they change only the refill rate, and on the RTL the same
