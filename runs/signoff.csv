@@ -18,19 +18,19 @@ scoter_port,wire_length_um,427880
 scoter_port_b0,bench_head_latency_cycles,6
 scoter_port_b0,bench_saturation_throughput,2.952
 scoter_port_b0,bench_saturation_throughput_mix,2.823
-scoter_port_b0,cell_area_um2,7408.91
-scoter_port_b0,core_area_um2,14052.1
-scoter_port_b0,die_area_um2,14625
+scoter_port_b0,cell_area_um2,7297.33
+scoter_port_b0,core_area_um2,14625
+scoter_port_b0,die_area_um2,15207.3
 scoter_port_b0,excepted_endpoints,32
 scoter_port_b0,exceptions,8
-scoter_port_b0,hold_slack_ns,0.004886
+scoter_port_b0,hold_slack_ns,0.00793
 scoter_port_b0,max_delays_ns,11.111
 scoter_port_b0,period_ns,1.111
-scoter_port_b0,power_mw,43.0866
-scoter_port_b0,setup_slack_ns,0.007272
-scoter_port_b0,synth_cells,37727
+scoter_port_b0,power_mw,42.5926
+scoter_port_b0,setup_slack_ns,0.019626
+scoter_port_b0,synth_cells,37756
 scoter_port_b0,timed_endpoints,25090
-scoter_port_b0,wire_length_um,429020
+scoter_port_b0,wire_length_um,425367
 scoter_rtr,bench_head_latency_cycles,6
 scoter_rtr,bench_saturation_throughput,2.932
 scoter_rtr,cell_area_um2,8810.02
