@@ -15,8 +15,6 @@ foreach settings {FLOW_TOOL_SETTINGS TOP_TOOL_SETTINGS ECO_TOOL_SETTINGS} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
-source $::env(FLOW_ROOT)/flow/scoter_rtr/partition_blockages.tcl
-set blockages [partition_blockages]
 set eco_bottom_layer M2
 set eco_top_layer M7
 
@@ -108,7 +106,6 @@ unset_dont_touch [get_nets $clock_nets]
 unset_dont_touch [clock_cells $clock_nets]
 
 # B0 database, DEF, netlist and constraints
-remove_blockages $blockages
 write_db $final/scoter_rtr.odb
 write_verilog $final/scoter_rtr.v
 write_sdc $final/scoter_rtr.sdc

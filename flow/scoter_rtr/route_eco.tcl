@@ -24,8 +24,6 @@ foreach settings {FLOW_TOOL_SETTINGS TOP_TOOL_SETTINGS} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
-source [file dirname [info script]]/partition_blockages.tcl
-set blockages [partition_blockages]
 
 # 120 ps against sign-off's 140 ps, so that fewer pins are left over
 # B0's 100 ps limit
@@ -178,6 +176,5 @@ set_max_transition 140 [current_design]
 report_eco "route eco, sign-off's limit of 140 ps"
 report_changes $start
 
-remove_blockages $blockages
 write_db $out/route_eco.odb
 write_def $out/route_eco.def

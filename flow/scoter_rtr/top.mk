@@ -99,7 +99,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	@grep -E "^global route:|^corner " $(TOP_BUILD)/route.log
 
 # Last slew repair on the routed top's whole extraction
-$(TOP_BUILD)/route_eco.sha: $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/partition_blockages.tcl eco/common.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
+$(TOP_BUILD)/route_eco.sha: $(TOP_FLOW)/route_eco.tcl eco/common.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco.sha
 	$(call top_layout,$(TOP_FLOW)/route_eco.tcl,$(TOP_BUILD)/route_eco.log)
