@@ -74,23 +74,27 @@ proc repair_step {step repair} {
   report_eco "$step, routed"
 }
 
-# setup
+# setup, and repeaters onto partition pins
 # Ends that miss get a repair that may add buffers first, since the rounds
 # below repair setup by sizes alone. It comes ahead of them because its
-# buffers can drive long wires, whose slew the rounds then repair.
+# buffers can drive long wires, whose slew the rounds then repair. The
+# repeaters that move onto partition pins move in the same step, so that
+# the step's snapshot sees them as moved: they are legalized and their
+# nets routed again with its changes.
 set start [layout_snapshot]
-if {[sta::worst_slack -max] < 0} {
-  repair_step setup { repair_timing -setup -setup_margin 5 }
+repair_step setup {
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "route eco: [repeaters_to_partition_pins] repeaters moved to partition pins"
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Three rounds, repeaters in the first (eco/common.tcl), after the moves
-# above. Setup aims at 30 ps on sign-off's extraction. In the first trial
-# the repeaters of round 1 took a lane end from +15.7 to -90.6 ps once
-# routed (a new BUFx3 drove 34 fF at 143 ps), which sizes mended on the
-# real wires in round 2.
-unset_case_analysis [get_ports {scan_en test_mode}]
-puts "route eco: [repeaters_to_partition_pins] repeaters moved to partition pins"
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Three rounds, repeaters in the first (eco/common.tcl). Setup aims at
+# 30 ps on sign-off's extraction. In the first trial the repeaters of
+# round 1 took a lane end from +15.7 to -90.6 ps once routed (a new BUFx3
+# drove 34 fF at 143 ps), which sizes mended on the real wires in round 2.
 foreach round {1 2 3} {
   eco_round $round [expr {$round == 1}] 30 M2 M7 $out/route_eco $route_options {SS FF}
 }
