@@ -1,0 +1,120 @@
+==========================================================
+027: partition outline at 46%, lane select without modulo
+==========================================================
+
+Run 026 left the partition starting at 47.85% on the outline of RTL
+freeze, the top 21.1 ps short at SS with 48 pins over 140 ps, and CI at 53
+minutes. This run lays both levels out again from synthesis with these
+changes:
+
+* The partition's core holds the mended netlist at 46%: 284 rows of 3,532
+  sites, a die of 192.888 x 78.840 um (15,207 um2, goal at most 15,300).
+  The top follows from it: 440.802 x 480.330 um, notch 22.3%, every
+  channel at most 15 um.
+* ``tile_x`` and ``tile_y`` get 100 ps outside in place of 200 ps. The
+  straps are tied at the tile's edge, and the partitions' 300 ps for them
+  must also hold the top's tree to all six, about 180 ps (run 026). The
+  sign-off configuration's port budget says the same.
+* ``route_eco`` runs its setup repair, which may add buffers, ahead of
+  its slew rounds (run 026 ran it last and left 47 pins over 140 ps behind
+  INVx1 drivers), and ends with a sizes-only round against B0's 100 ps, so
+  that the top's B0 starts with few pins over its limit (run 026's A0 had
+  2,382 under the B0 constraints).
+* The lane select wraps the slot behind the head by one subtraction in
+  place of ``% WINDOW_DEPTH``.
+
+CI time
+=======
+
+Sign-off's mutants check proves each survivor against the whole router,
+and its proof maps the RTL to gates first. ``(int'(head_slot[v]) + i) %
+WINDOW_DEPTH`` is a modulo by 6 of a 32-bit sum, which the proof's generic
+mapping turns into a 32-bit divider: 54 of them in each lane select, 324
+in the router. In a run of the mutants check alone, the proof's mapping
+grew to 19.5 GB and was killed by the kernel; the top's sign-off of run
+026 shows the same end ("yosys exited with -9"), so its survivors were not
+tried for equivalence. One lane select mapped alone took 304 s and 6.0 GB
+with the modulo and 4.4 s and 0.2 GB with the subtraction. The sum is at
+most 7 + 3, under twice the depth, so one subtraction gives the same slot
+for every input. A sequential equivalence proof of the old and new module
+proved all 1,069 points, and a copy that subtracts 5 left 108 unproven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clean clone, empty home
+     - mutants check
+     - whole CI
+   * - ae6c9f7 (run 025's RTL)
+     - 3,116 s
+     - 53 min
+   * - 865a807 (this run)
+     - 1,028 s, proof finished
+     - 1,061 s (17.7 min), passed
+
+The proof now finishes, and it showed the landing-column survivor of run
+025 to change no output, so the check drew another mutant in its place.
+The top's check catches 28 of 30 and 18 of 20. A first clean-clone run at
+151127c failed on the early run's ``sdc`` check, because the sign-off
+configuration still gave ``tile_x`` a budget of 200 ps against the
+constraints' 100 ps (mended in commit f64e9ce); its function checks took
+1,046 s.
+
+Partition
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - flow, SS setup / FF hold
+     - sign-off (``--record``)
+   * - A0
+     - +6.4 ps / +13.4 ps
+     - SIGNOFF PASS, 28 checks: setup +19.6 ps at SS, hold +13.3 ps at
+       FF, 42.6 mW, die 15,207 um2 (commit 3042588)
+   * - B0
+     - +7.9 ps / +8.4 ps (10 ps of uncertainty), no pin over 100 ps;
+       20 cells added, 60 resized, 6 moved of 57,268 (0.15%)
+     - SIGNOFF PASS, 29 checks: setup +19.6 ps at SS, hold +7.9 ps at FF
+       (commit f64e9ce)
+
+The floorplan check reads 45.92% (37,760 cells, 6,715.4 um2 with every flop
+at its scan twin's size, in 190.728 x 76.680 um). The X check passes on the
+RTL and the partition's netlist.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 026
+     - run 027
+   * - tree, after repair (SS setup / FF hold)
+     - -44.8 ps
+     - +3.0 ps / +2.2 ps
+   * - global route: overflow, SS setup
+     - 6,638 tracks, -202.5 ps
+     - 5,031 tracks, -73.0 ps
+   * - routed, after the repair on extracted wires
+     - \-
+     - -8.7 ps; 3,988 pins over the repair's 90 ps aim
+   * - ``route_eco`` on the whole extraction, start
+     - -47.5 ps
+     - -15.2 ps, 1,523 pins over 120 ps
+
+The detailed route kept 639 shorts on M7 at the upper right corner of S
+for eight iterations before they cleared, and the repair on extracted
+wires then took its three slew steps (130, 115 and 100 ps) in 27, 27 and
+10 rounds of a few dozen pins each: the route stage took two hours against
+about 45 minutes in run 026.
+
+The first ``route_eco`` stopped in round 1: its route left 9 markers on M1
+at (186.7, 212.7) um, over W's top edge, in four calls. Three repeaters had
+been moved onto partition pins before round 1 took its snapshot, so the
+round counted them as unchanged, locked them, and never legalized them;
+two of them stood off the rows on W's pin. Hard placement blockages over
+the partitions gave the same 9 markers, which ruled out the legalizer. The
+moves now happen inside the setup step, whose snapshot sees them.
