@@ -69,7 +69,8 @@ recovery (run 012).
      - 45.5% to 46.5%
      - a core that does not hold the netlist at 46%; ``utilization_bad.def``
        (a 200 x 81 um core)
-     - pass, 6,498.1 um2 in 189.432 x 74.520 um, 46.03%; bad case 40.1%
+     - pass, 6,715.4 um2 in 190.728 x 76.680 um, 45.92% (run 027); bad case
+       41.45%
    * - channels between partitions
      - ``build/scoter_rtr/floorplan.def``, the partition's abstract
      - 15.000 um
