@@ -118,3 +118,39 @@ round counted them as unchanged, locked them, and never legalized them;
 two of them stood off the rows on W's pin. Hard placement blockages over
 the partitions gave the same 9 markers, which ruled out the legalizer. The
 moves now happen inside the setup step, whose snapshot sees them.
+
+The second ``route_eco`` (commit 02690cd), on the whole extraction at SS,
+against 120 ps in its rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at FF
+     - pins over 120 ps
+   * - start
+     - -15.2 ps
+     - +2.4 ps
+     - 1,523
+   * - setup step, 4 repeaters onto partition pins, routed
+     - -9.1 ps
+     - +2.4 ps
+     - 1,454
+   * - round 1, routed
+     - -73.3 ps (18 ends)
+     - +2.3 ps
+     - 547
+   * - round 2, routed
+     - +15.3 ps
+     - +2.2 ps
+     - 264
+   * - round 3, repaired
+     - +22.3 ps
+     - +2.2 ps
+     - 131
+
+Round 1's repeaters cost setup once routed, as in earlier runs, and round
+2's sizes took it back. The run went on from round 3's route (the B0
+round, the detours, hold at a 10 ps margin, the final stage and the GDS);
+its figures and the top's sign-off are not in this record.
