@@ -145,12 +145,15 @@ against 120 ps in its rounds:
      - +15.3 ps
      - +2.2 ps
      - 264
-   * - round 3, repaired
-     - +22.3 ps
+   * - round 3, routed
+     - +22.8 ps
      - +2.2 ps
-     - 131
+     - 172
 
 Round 1's repeaters cost setup once routed, as in earlier runs, and round
-2's sizes took it back. The run went on from round 3's route (the B0
-round, the detours, hold at a 10 ps margin, the final stage and the GDS);
-its figures and the top's sign-off are not in this record.
+2's sizes took it back. Round 3's route took 40 minutes over a few markers
+on M2 to M6. The B0 round then grew 2,198, 1,044 and 517 drivers in its
+three passes and left 679 pins over 100 ps by the repair's reading, with
+4,121 nets to route again. The run went on from there (the detours, hold
+at a 10 ps margin, the final stage and the GDS); those figures and the
+top's sign-off are not in this record.
