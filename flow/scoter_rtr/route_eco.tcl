@@ -124,7 +124,14 @@ proc repeaters_on_detours {} {
   foreach name [slew_violators] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
-    set load [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    # A partition is under dont_touch, and the tool refuses a buffer in
+    # front of its pin, so such a pin is reported and left.
+    if {[$inst isDoNotTouch]} {
+      puts "route eco: $name lies on [$inst getName], under dont_touch, and is left over the limit"
+      continue
+    }
+    set load [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$load getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$net getWire] eq "NULL"} continue
