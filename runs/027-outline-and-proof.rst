@@ -152,8 +152,18 @@ against 120 ps in its rounds:
 
 Round 1's repeaters cost setup once routed, as in earlier runs, and round
 2's sizes took it back. Round 3's route took 40 minutes over a few markers
-on M2 to M6. The B0 round then grew 2,198, 1,044 and 517 drivers in its
-three passes and left 679 pins over 100 ps by the repair's reading, with
-4,121 nets to route again. The run went on from there (the detours, hold
-at a 10 ps margin, the final stage and the GDS); those figures and the
-top's sign-off are not in this record.
+on M2 to M6. The B0 round grew 2,198, 1,044 and 517 drivers in its three
+passes and left 679 pins over 100 ps by the repair's reading; once its
+4,121 nets were routed again the whole extraction read +24.2 ps at SS,
++3.6 ps hold at FF and 1,231 pins over 100 ps (2,222 cells resized). The
+route moves the wires of the nets it routes again, so the round's gain on
+B0's limit is smaller than the repair read.
+
+The detour step that follows then stopped the stage: a pin over 140 ps,
+``u_port_w/scan_in[2]``, lies on a partition, and the tool refuses a
+buffer in front of a pin of a cell under dont_touch (RSZ-3017). The step
+now reports such a pin and leaves it (commit 5885e26). ``route_eco``,
+the final stage, the GDS and the top's sign-off were not run again in
+this session, so run 027's top has no final figures. The run took 1 h 47
+min to that point, most of it in the routes of rounds 1 and 3 and of the
+B0 round.
