@@ -70,6 +70,12 @@ proc repair_step {step repair} {
   global_route -start_incremental
   uplevel #0 $repair
   report_eco "$step, repaired"
+  lassign [changed_cells $snapshot] added resized moved
+  if {[llength $added] + [llength $resized] + [llength $moved] == 0} {
+    global_route -end_incremental
+    puts "route eco $step: no cell changed, nothing to route"
+    return
+  }
   route_changes $snapshot $step M2 M7 $out/route_eco $route_options {SS FF}
   report_eco "$step, routed"
 }
