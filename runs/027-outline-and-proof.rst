@@ -79,6 +79,24 @@ Partition
      - SIGNOFF PASS, 29 checks: setup +19.6 ps at SS, hold +7.9 ps at FF
        (commit f64e9ce)
 
+From the two whole runs::
+
+    PASS  slack        36 of 36 items passed, 1020 s
+    PASS  electrical   13 of 13 items passed, 1014 s
+    PASS  drc          3 of 3 items passed, 3375 s
+    PASS  mutants      2 of 2 items passed, 4190 s
+    SIGNOFF PASS scoter_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  slack        36 of 36 items passed, 501 s
+    PASS  electrical   13 of 13 items passed, 497 s
+    PASS  frozen       6 of 6 items passed, 404 s
+    SIGNOFF PASS scoter_port_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The routed partition of A0:
+
+.. image:: 027-outline-and-proof.png
+   :width: 500
+
 The floorplan check reads 45.92% (37,760 cells, 6,715.4 um2 with every flop
 at its scan twin's size, in 190.728 x 76.680 um). The X check passes on the
 RTL and the partition's netlist.
