@@ -229,6 +229,16 @@ repeater that a partition's pin drives alone moves onto that pin, drivers
 grow, repeaters come in a first round, sizes mend setup toward 30 ps, and
 the changed nets are routed again in full, in three rounds (run 023).
 
+The final stage repairs what is still over 130 ps after the threshold
+recovery, which slows drivers without reading their slews. A driver grows
+first, and a pin still over gets a repeater at the middle of its routed
+wire, the point of the wire that is as far from the driver as from the
+pin. The straight line between them, which the repair's own buffering
+follows, can cross a partition that the wire goes round, and a pin on a
+partition takes its repeater with the partition's dont_touch lifted for
+that insertion alone. In run 027 this took 153 pins over 130 ps to none in
+two rounds, with 90 repeaters and 97 larger drivers.
+
 From ``route_eco`` on, the top is extracted as sign-off extracts it. The
 layout tool's own extraction read the lanes 19.2 to 28.2 ps faster than
 sign-off in runs 018 and 023, and one lane from N to E 40 ps faster. Both

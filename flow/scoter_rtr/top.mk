@@ -105,14 +105,18 @@ $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco.sha
 	$(call top_layout,$(TOP_FLOW)/route_eco.tcl,$(TOP_BUILD)/route_eco.log)
 	@grep -E "^eco |^route eco" $(TOP_BUILD)/route_eco.log
 
-# The final database, then SLVT cells with slack to spare back to LVT
-$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl flow/common/slvt_recovery.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
+# The final database, then SLVT cells with slack to spare back to LVT, then
+# repeaters on the routed wires of the pins still over the slew limit
+$(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl flow/common/slvt_recovery.tcl $(TOP_FLOW)/slew_fix.tcl \
+		eco/common.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
 	$(call top_layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final.log)
 	@grep -E "^corner " $(TOP_BUILD)/final.log
 	$(call top_layout,$(TOP_FLOW)/vt_recovery.tcl,$(TOP_BUILD)/vt_recovery.log)
 	@grep -E "^corner |^SLVT " $(TOP_BUILD)/vt_recovery.log
+	$(call top_layout,$(TOP_FLOW)/slew_fix.tcl,$(TOP_BUILD)/slew_fix.log)
+	@grep -E "^eco |^slew fix|^route eco" $(TOP_BUILD)/slew_fix.log
 
 # GDS: the final DEF with the cells' and the partition's layouts merged in
 # by KLayout. The technology file lists the LEFs relative to the DEF's
