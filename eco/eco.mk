@@ -86,12 +86,12 @@ eco_top_env = PORT_LEF=$(ECO_PORT_LEF) PORT_LIB=$(ECO_PORT_LIB) PORT_FAST_LIB=$(
 	EXTRACT_LEFS="$(ECO_TOP_LEFS)"
 
 $(ECO_TOP)/inputs.sha: $(ECO_TOP_START) $(ECO_TOP_PARASITICS) $(ECO_TOP_SDC) $(ECO_PORT_LEF) eco/common.tcl \
-		eco/scoter_rtr/eco.tcl flow/common/slvt_recovery.tcl $(TOP_FLOW)/corners.tcl $(EXTRACTION_INPUTS) $(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS) \
-		$(ECO_TOOL_SETTINGS) $(ECO_REPAIR) FORCE
+		eco/scoter_rtr/eco.tcl flow/common/slvt_recovery.tcl flow/common/route_repeaters.tcl $(TOP_FLOW)/corners.tcl $(EXTRACTION_INPUTS) \
+		$(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS) $(ECO_TOOL_SETTINGS) FORCE
 	$(hash_inputs)
 $(ECO_TOP_FINAL)/scoter_rtr.odb: $(ECO_TOP)/inputs.sha
 	$(eco_top_env) FLOW_ROOT=$(CURDIR) ECO_START=$(ECO_TOP_START) ECO_PARASITICS=$(ECO_TOP_PARASITICS) \
-	  ECO_FINAL=$(ECO_TOP_FINAL) FLOW_ECO_REPAIR=$(ECO_REPAIR) $(call top_layout,eco/scoter_rtr/eco.tcl,$(ECO_TOP)/eco.log)
+	  ECO_FINAL=$(ECO_TOP_FINAL) $(call top_layout,eco/scoter_rtr/eco.tcl,$(ECO_TOP)/eco.log)
 	@grep -E "^eco (A0|B0|changes)" $(ECO_TOP)/eco.log
 
 ECO_TOP_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ECO_PORT_GDS)

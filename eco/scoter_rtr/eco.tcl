@@ -5,6 +5,7 @@ file mkdir $final
 source $::env(FLOW_ROOT)/flow/scoter_rtr/corners.tcl
 source $::env(FLOW_ROOT)/eco/common.tcl
 source $::env(FLOW_ROOT)/flow/common/signoff_extraction.tcl
+source $::env(FLOW_ROOT)/flow/common/route_repeaters.tcl
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -13,7 +14,7 @@ source $platform/setRC.tcl
 foreach settings {FLOW_TOOL_SETTINGS TOP_TOOL_SETTINGS ECO_TOOL_SETTINGS} {
   if {[info exists ::env($settings)]} { source $::env($settings) }
 }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set eco_bottom_layer M2
 set eco_top_layer M7
@@ -42,12 +43,21 @@ report_eco hold
 report_changes $snapshot
 
 # transition
-# The top's SLVT share stands at 24% against the specification's 25%, so
-# drivers only grow and keep their flavour.
+# Drivers grow first and keep their flavour, since the top's SLVT share
+# stands at 24% against the specification's 25%. A pin still over gets a
+# repeater at the middle of its routed wire. In run 027 the layout tool's
+# repair on extracted wires put 2,063 repeaters on the first route's
+# 2,333 nets, and with 1,246 resized drivers the ECO stood at 4.0% of the
+# instances before its last rounds. The aim is 99 ps, since the flow
+# extracts as sign-off does, and at 95 ps the same passes resized 2,306
+# drivers.
+set ::transition_aim 99
+set_max_transition $::transition_aim [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach pass {1 2 3 4} {
   puts "eco transition: [stronger_drivers] drivers to a larger size"
 }
+puts "eco transition: [repeaters_on_routes] repeaters on routed wires"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_eco transition
 report_changes $snapshot
@@ -57,39 +67,32 @@ repair_timing -setup -sequence {size}
 report_eco setup
 report_changes $snapshot
 
-# route
-place_changed_cells $snapshot
-set nets [changed_nets $snapshot]
-puts "eco route: [llength $nets] nets"
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
 set route_options {}
 if {[info exists top_route_options]} { set route_options $top_route_options }
-detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
-  -output_drc $final/eco_route_drc.rpt -verbose 1 {*}$route_options
-
-# repair on extracted wires, where the layout tool has a step for it
-if {[info exists ::env(FLOW_ECO_REPAIR)]} {
-  source $::env(FLOW_ECO_REPAIR)
-}
+route_changes $snapshot first $eco_bottom_layer $eco_top_layer $final/eco_route $route_options {SS FF}
+report_eco "first route"
 report_changes $snapshot
 
-# Last rounds on sign-off's extraction, as the A0 top's route_eco stage,
-# with repeaters in the first round only and setup aiming at 15 ps. A
-# round's reroute leaves new pins over the limit on the nets that it
-# routes again (run 023's trial: 29 before the first route, 161 after it,
-# then 112 and 81), so the rounds go on until none is over, five at most.
-# Repeaters in later rounds, and a repair aimed at 90 ps, each made the
-# second round's reroute fail.
-extract_whole $final/eco_last_before.spef {SS FF}
-report_eco "whole extraction"
-foreach round {1 2 3 4 5} {
-  eco_round $round [expr {$round == 1}] 15 $eco_bottom_layer $eco_top_layer $final/eco_last $route_options {SS FF}
+# Rounds on sign-off's extraction, as the first step, each routed again.
+# A reroute leaves new pins over the limit on the nets that it routes
+# again, so the rounds go on until none is over, four at most.
+foreach round {1 2 3 4} {
   if {[pins_over_limit] == 0} break
+  set step [layout_snapshot]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "eco round $round: [stronger_drivers] drivers to a larger size"
+  puts "eco round $round: [repeaters_on_routes] repeaters on routed wires"
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  if {[sta::worst_slack -max] < 15} {
+    repair_timing -setup -setup_margin 15 -sequence {size}
+  }
+  report_eco "round $round, repaired"
+  route_changes $step $round $eco_bottom_layer $eco_top_layer $final/eco_last $route_options {SS FF}
+  report_eco "round $round, routed"
 }
 report_changes $snapshot
+set_max_transition 100 [current_design]
 
 # Threshold recovery, only past the specification's 25%, since every swap
 # counts as a resized instance
