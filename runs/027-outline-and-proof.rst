@@ -180,8 +180,73 @@ B0's limit is smaller than the repair read.
 The detour step that follows then stopped the stage: a pin over 140 ps,
 ``u_port_w/scan_in[2]``, lies on a partition, and the tool refuses a
 buffer in front of a pin of a cell under dont_touch (RSZ-3017). The step
-now reports such a pin and leaves it (commit 5885e26). ``route_eco``,
-the final stage, the GDS and the top's sign-off were not run again in
-this session, so run 027's top has no final figures. The run took 1 h 47
-min to that point, most of it in the routes of rounds 1 and 3 and of the
-B0 round.
+now reports such a pin and leaves it (commit 5885e26).
+
+The third ``route_eco`` (commit 4ac1480, 1 h 33 min) repeated the rounds
+above to the figure, then went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at SS
+     - hold at FF
+     - pins over 140 ps
+   * - detour step: 39 repeaters, 14 pins on partitions left, routed
+     - +24.2 ps
+     - +3.6 ps
+     - 55
+   * - hold step: 1,216 hold buffers, 3,339 nets routed again
+     - +18.4 ps
+     - +10.7 ps
+     - 62
+   * - final stage, after the threshold recovery (37.0% to 24.0% SLVT)
+     - +18.4 ps
+     - +10.7 ps
+     - 72 (153 over 130 ps)
+
+The 72 pins fell into three groups. Six were the scan inputs of W, S, E
+and Core, each at the end of 260 to 300 um of wire from a BUFx24 about
+196 um away. For W's ``scan_in[2]`` the straight line crosses W, and the
+wire runs up the channel left of W, along the knee band and down the
+channel right of it. route_eco could neither buffer in front of a
+partition's pin nor place a repeater on the path that the wire took. Most others were repeaters in the strip below S
+whose wires ran up to twice their span, and four were input buffers
+(BUFx2) driving the link inputs' new hold buffers 76 to 104 um away. The
+threshold recovery added about ten, since it slows drivers without reading
+their slews.
+
+The final stage now ends with a slew fix (commit f7748b6): drivers of pins
+over 130 ps grow, a pin still over gets a BUFx12f at the middle of its
+routed wire (the point of the wire as far from the driver as from the
+pin), a partition's dont_touch is lifted for that insertion alone, and
+only the changed nets are routed again. Sizing keeps away from SLVT there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slew fix
+     - setup at SS
+     - hold at FF
+     - pins over 130 ps
+   * - start
+     - +18.4 ps
+     - +10.7 ps
+     - 153
+   * - round 1: 95 drivers larger, 87 repeaters, 309 nets routed
+     - +18.2 ps
+     - +10.8 ps
+     - 5
+   * - round 2: 5 drivers larger, 3 repeaters, 13 nets routed
+     - +18.2 ps
+     - +10.8 ps
+     - 0
+
+In all 90 cells were added and 97 resized, of 82,740. The final top has
+71,760 cells at 24.0% SLVT, and 4,448 hold buffers at 3.89% of the cell
+area (own check), against 0.83% in run 026, most of them from the hold
+step above. The scan shift check passes on both levels (53 chains at the
+top, 147 to 777 flops, and 8 in the partition).
+
+.. image:: 027-outline-and-proof-top.png
+   :width: 500
