@@ -250,3 +250,48 @@ top, 147 to 777 flops, and 8 in the partition).
 
 .. image:: 027-outline-and-proof-top.png
    :width: 500
+
+Sign-off of the top
+===================
+
+The whole sign-off of this layout (commit 0ca2d91, ``--record``, ten
+cores) started at 02:32 and had not ended when this record was written.
+Every check that had ended passed, in this order::
+
+    PASS  crossings    7 of 7 items passed, 900 s
+    PASS  gatesim      24 of 24 items passed, 1751 s
+    PASS  mutants      2 of 2 items passed, 2109 s
+    PASS  lvs          7 of 7 items passed, 6568 s
+    PASS  drc          3 of 3 items passed, 7117 s
+    PASS  electrical   13 of 13 items passed, 8210 s
+    PASS  slack        36 of 36 items passed, 8213 s
+
+The worst slew on sign-off's report at SS is 137.3 ps (``u_alloc._28501_/A``).
+The IR drop, routing, clock, constraint and exception checks had not
+reported. Flat timing on the flow's extraction reads +10.9 ps at SS
+(``n_in_vc[1]`` into N's request unit) and +10.4 ps hold at FF; the check
+fails, as it must, until sign-off's extraction of the layout is there.
+
+Top B0
+======
+
+The first B0 attempt on this A0 ran as before: 1,522 pins over 100 ps at
+the start, hold met at FF (+5.8 ps with 10 ps of uncertainty), four
+passes of larger drivers (1,246 resized, 487 pins left), then the layout
+tool's repair on the extracted wires of the first route put 2,063
+repeaters on it. With 3,309 instances changed (4.0% of 82,830) before the
+last rounds the attempt could only end over the limit, and it was stopped.
+The own B0 estimate on the A0 top reads 6.91% for the same reason.
+
+The ECO now places its own repeaters on the routed wires, as the A0 final
+stage does, at an aim of 99 ps (commit 038869e). At 95 ps the same passes
+resized 2,306 drivers, so that attempt was stopped after its first step.
+At 99 ps the drivers grew in 1,391 places and 475 pins got repeaters,
+leaving 73 pins over 99 ps and setup at +8.0 ps at SS (1,866 instances,
+2.25%). Its first route of 3,218 nets then went 19,800, 15,301 and down
+to 3,753 markers over four calls, the third and fourth with the nets at
+the markers routed afresh, and the stage stopped on them. 3,401 of the
+markers lie in the strip below S and E between x = 180 and 260 um, under
+the channel between the two partitions. Which of the new cells crowd that strip, and
+whether its repeaters should go elsewhere, is not read yet; the top's B0
+and its sign-off are open.
