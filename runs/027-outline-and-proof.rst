@@ -267,8 +267,16 @@ Every check that had ended passed, in this order::
     PASS  slack        36 of 36 items passed, 8213 s
 
 The worst slew on sign-off's report at SS is 137.3 ps (``u_alloc._28501_/A``).
-The IR drop, routing, clock, constraint and exception checks had not
-reported. Flat timing on the flow's extraction reads +10.9 ps at SS
+Then the IR drop failed on VDD::
+
+    FAIL  ir           1 of 2 items passed, 8716 s
+            fail drop/VDD: 2.031 % (at most 1.5), 14.2 mV at load_slew16999 (225.585, 38.07)
+
+The worst point lies in the strip below S and E, under the channel
+between them, where the slew violators of ``route_eco`` and the markers of
+the top's B0 also sit (run 026: 1.27%). The grid and the current in that
+strip are not read yet. The routing, clock, constraint and exception
+checks had not reported. Flat timing on the flow's extraction reads +10.9 ps at SS
 (``n_in_vc[1]`` into N's request unit) and +10.4 ps hold at FF; the check
 fails, as it must, until sign-off's extraction of the layout is there.
 

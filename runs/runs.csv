@@ -107,5 +107,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 026b0,scoter_rtr B0,B0 on run 026 (stopped in round 2: 234 pins over 100 ps; 3.4% changed by then),-18.5,,6.3,,,,026-budgets-and-price.rst
 027,scoter_port,routed (outline at 46%: 45.92% at the floorplan; whole sign-off with --record: PASS),19.6,,13.3,,0,7294,027-outline-and-proof.rst
 027b0,scoter_port B0,B0 on run 027 (0.15% changed; no pin over 100 ps; whole sign-off with --record: PASS),19.6,,7.9,,0,7297,027-outline-and-proof.rst
-027,scoter_rtr,final with slew fix (route_eco +18.4 ps and 62 pins over 140 ps; slew fix: none over 130 ps; sign-off at 0ca2d91 not ended: slack and electrical passed),18.2,,10.8,5031,0,9463,027-outline-and-proof.rst
+027,scoter_rtr,final with slew fix (route_eco +18.4 ps and 62 pins over 140 ps; slew fix: none over 130 ps; sign-off at 0ca2d91: slack and electrical passed; IR drop VDD 2.031% failed; run not ended),18.2,,10.8,5031,0,9463,027-outline-and-proof.rst
 027b0,scoter_rtr B0,B0 stopped in its first route (3753 markers after four calls; 2.25% changed before it),8.0,,5.8,,3753,,027-outline-and-proof.rst
