@@ -78,18 +78,7 @@ report_changes $snapshot
 # again, so the rounds go on until none is over, four at most.
 foreach round {1 2 3 4} {
   if {[pins_over_limit] == 0} break
-  set step [layout_snapshot]
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  puts "eco round $round: [stronger_drivers] drivers to a larger size"
-  puts "eco round $round: [repeaters_on_routes] repeaters on routed wires"
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  if {[sta::worst_slack -max] < 15} {
-    repair_timing -setup -setup_margin 15 -sequence {size}
-  }
-  report_eco "round $round, repaired"
-  route_changes $step $round $eco_bottom_layer $eco_top_layer $final/eco_last $route_options {SS FF}
-  report_eco "round $round, routed"
+  repeater_round "round $round" $round 15 $eco_bottom_layer $eco_top_layer $final/eco_last $route_options
 }
 report_changes $snapshot
 set_max_transition 100 [current_design]

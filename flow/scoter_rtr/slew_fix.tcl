@@ -45,18 +45,7 @@ remove_fillers
 # Two rounds at most, each routed and extracted whole
 set start [layout_snapshot]
 foreach round {1 2} {
-  set snapshot [layout_snapshot]
-  global_route -start_incremental
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  puts "slew fix $round: [stronger_drivers] drivers to a larger size"
-  puts "slew fix $round: [repeaters_on_routes] repeaters on routed wires"
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  if {[sta::worst_slack -max] < 10} {
-    repair_timing -setup -setup_margin 10 -sequence {size}
-  }
-  report_eco "slew fix $round, repaired"
-  route_changes $snapshot fix$round M2 M7 $out/slew_fix $route_options {SS FF}
-  report_eco "slew fix $round, routed"
+  repeater_round "slew fix $round" fix$round 10 M2 M7 $out/slew_fix $route_options
   if {[pins_over_limit] == 0} break
 }
 report_changes $start
