@@ -72,9 +72,13 @@ checks-floorplan:
 	python3 $(CHECK_FLOW)/channels.py --def $(TOP_BUILD_DIR)/floorplan.def --lef build/scoter_port/views/scoter_port.lef || status=1; \
 	exit $$status
 
-# the top's sign-off configuration carries the power sources of the grid as built
+# the top's sign-off configurations carry the power sources of the grid as built
 checks-power:
-	python3 $(CHECK_FLOW)/power_sources.py --written $(TOP_BUILD_DIR)/power_sources.toml --config signoff/scoter_rtr.toml
+	@status=0; \
+	for config in signoff/scoter_rtr.toml signoff/scoter_rtr_b0.toml; do \
+	  python3 $(CHECK_FLOW)/power_sources.py --written $(TOP_BUILD_DIR)/power_sources.toml --config $$config || status=1; \
+	done; \
+	exit $$status
 
 # SLVT share and hold buffers per level
 checks-cells:

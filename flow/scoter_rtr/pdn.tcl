@@ -27,8 +27,12 @@ set left_column [[[ord::get_db_block] findInst u_port_s] getBBox]
 set channel_x [expr {double([$left_column xMax]) / [[ord::get_db_tech] getDbUnitsPerMicron] + 2.3}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset $channel_x -number_of_straps 1 \
   -nets VSS -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 1.0
+# M8 and M9 carry no signals, and at the kit's 0.4 ohm a square they set
+# most of the static drop between the bumps. Each takes the deck's widest
+# strap (2 um) at its least spacing to a long edge (1 um), a third of the
+# layer for each net.
+add_pdn_stripe -grid top -layer M8 -width 1.984 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.984 -pitch 6.0 -offset 1.0
 
 # The kit's default via arrays above M6 break the cut spacing rules, so every
 # connection from V6 up gets an explicit cut pitch.
