@@ -86,7 +86,7 @@ eco_top_env = PORT_LEF=$(ECO_PORT_LEF) PORT_LIB=$(ECO_PORT_LIB) PORT_FAST_LIB=$(
 	EXTRACT_LEFS="$(ECO_TOP_LEFS)"
 
 $(ECO_TOP)/inputs.sha: $(ECO_TOP_START) $(ECO_TOP_PARASITICS) $(ECO_TOP_SDC) $(ECO_PORT_LEF) eco/common.tcl \
-		eco/scoter_rtr/eco.tcl flow/common/slvt_recovery.tcl flow/common/route_repeaters.tcl $(TOP_FLOW)/corners.tcl $(EXTRACTION_INPUTS) \
+		eco/scoter_rtr/eco.tcl flow/scoter_rtr/route_calls.tcl flow/common/slvt_recovery.tcl flow/common/route_repeaters.tcl $(TOP_FLOW)/corners.tcl $(EXTRACTION_INPUTS) \
 		$(LAYOUT_SETTINGS) $(TOP_TOOL_SETTINGS) $(ECO_TOOL_SETTINGS) FORCE
 	$(hash_inputs)
 $(ECO_TOP_FINAL)/scoter_rtr.odb: $(ECO_TOP)/inputs.sha

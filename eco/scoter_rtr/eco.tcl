@@ -4,6 +4,7 @@ set final $::env(ECO_FINAL)
 file mkdir $final
 source $::env(FLOW_ROOT)/flow/scoter_rtr/corners.tcl
 source $::env(FLOW_ROOT)/eco/common.tcl
+source $::env(FLOW_ROOT)/flow/scoter_rtr/route_calls.tcl
 source $::env(FLOW_ROOT)/flow/common/signoff_extraction.tcl
 source $::env(FLOW_ROOT)/flow/common/route_repeaters.tcl
 read_db $::env(ECO_START)

@@ -13,6 +13,7 @@
 set out $::env(TOP_BUILD)
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../../eco/common.tcl
+source [file dirname [info script]]/route_calls.tcl
 source [file dirname [info script]]/../common/signoff_extraction.tcl
 read_db $out/route.odb
 set ::clock_tree_built 1

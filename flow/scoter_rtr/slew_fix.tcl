@@ -14,6 +14,7 @@ set out $::env(TOP_BUILD)
 set final $out/final
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/../../eco/common.tcl
+source [file dirname [info script]]/route_calls.tcl
 source [file dirname [info script]]/../common/signoff_extraction.tcl
 source [file dirname [info script]]/../common/route_repeaters.tcl
 read_db $final/scoter_rtr.odb

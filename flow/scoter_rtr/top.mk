@@ -99,7 +99,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha
 	@grep -E "^global route:|^corner " $(TOP_BUILD)/route.log
 
 # Last slew repair on the routed top's whole extraction
-$(TOP_BUILD)/route_eco.sha: $(TOP_FLOW)/route_eco.tcl eco/common.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
+$(TOP_BUILD)/route_eco.sha: $(TOP_FLOW)/route_eco.tcl $(TOP_FLOW)/route_calls.tcl eco/common.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route.odb FORCE
 	$(hash_inputs)
 $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco.sha
 	$(call top_layout,$(TOP_FLOW)/route_eco.tcl,$(TOP_BUILD)/route_eco.log)
@@ -108,7 +108,7 @@ $(TOP_BUILD)/route_eco.odb: $(TOP_BUILD)/route_eco.sha
 # The final database, then SLVT cells with slack to spare back to LVT, then
 # repeaters on the routed wires of the pins still over the slew limit
 $(TOP_FINAL)/inputs.sha: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/vt_recovery.tcl flow/common/slvt_recovery.tcl $(TOP_FLOW)/slew_fix.tcl \
-		flow/common/route_repeaters.tcl eco/common.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
+		flow/common/route_repeaters.tcl eco/common.tcl $(TOP_FLOW)/route_calls.tcl $(EXTRACTION_INPUTS) $(CORNER_INPUTS) $(TOP_BUILD)/route_eco.odb FORCE
 	$(hash_inputs)
 $(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
 	$(call top_layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final.log)
