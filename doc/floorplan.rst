@@ -475,13 +475,13 @@ supply to bump sites on M9.
      - M2 (stacked vias), M6 pins of the partitions
    * - M8
      - horizontal
-     - 1.6
-     - 8.0
+     - 1.984
+     - 6.0
      - M7, M9
    * - M9
      - vertical
-     - 1.6
-     - 8.0
+     - 1.984
+     - 6.0
      - bumps
 
 The M7 straps start 4.5 um from the left die edge, snapped to the M7
@@ -493,6 +493,13 @@ and the vias down to the rails took 1,200 of the router's violations
 (run 009). M7 pins within 0.1 um of an M7 strap, and M5 pins within 0.2 um,
 move along their edge to the nearest free track, since the stacked vias
 under an M7 strap cross M5.
+
+M8 and M9 carry no signals, and at the kit's 0.4 ohm a square they hold
+most of the static drop between the bumps. Their straps take the deck's
+widest metal (2 um) at its least spacing between long edges (1 um), which
+gives each net a third of each layer. With 1.6 um straps every 8 um, a fifth
+of each layer a net, run 027's top read 2.031% on VDD in the strip below S
+and E.
 
 Via cut pitches are 0.078 um from M6 and M2 to M7, 0.080 um from M7 to M8 and
 0.114 um from M8 to M9. The kit's default arrays put cuts closer than the

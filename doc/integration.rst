@@ -366,13 +366,13 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. The top's grid runs from the M1
-and M2 rails up to M9, with M8 straps across (1.6 um every 8.0 um) and M9
-straps upright (1.6 um every 8.0 um). The chip reaches the grid only through
+and M2 rails up to M9, with M8 straps across (1.984 um every 6.0 um) and M9
+straps upright (1.984 um every 6.0 um). The chip reaches the grid only through
 bumps over the block.
 
 Bump sites stand on a checkerboard spread over the die's bounding box, 17.5
-um in from every edge, at most 35 um apart: 13 columns 33.457 um apart and 14
-rows 33.592 um apart on this outline. Counting columns i and rows j from the
+um in from every edge, at most 35 um apart: 13 columns 33.817 um apart and 14
+rows 34.256 um apart on this outline. Counting columns i and rows j from the
 lower left site, a site is VDD where i + j is even and VSS where it is odd,
 so the bumps of one rail are about 47 um apart. A site whose 16 um pad would
 reach into the notch is left out, which leaves 140 sites. Under each pad lie
