@@ -43,9 +43,12 @@ set route_options {}
 if {[info exists top_route_options]} { set route_options $top_route_options }
 remove_fillers
 
-# Two rounds at most, each routed and extracted whole
+# Four rounds at most, each routed and extracted whole. A repeater of one
+# round can leave its own input over the aim, behind a driver that the
+# round did not grow: run 028's second round left two such pins at 141 and
+# 161 ps.
 set start [layout_snapshot]
-foreach round {1 2} {
+foreach round {1 2 3 4} {
   repeater_round "slew fix $round" fix$round 10 M2 M7 $out/slew_fix $route_options
   if {[pins_over_limit] == 0} break
 }
