@@ -109,3 +109,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 027b0,scoter_port B0,B0 on run 027 (0.15% changed; no pin over 100 ps; whole sign-off with --record: PASS),19.6,,7.9,,0,7297,027-outline-and-proof.rst
 027,scoter_rtr,final with slew fix (route_eco +18.4 ps and 62 pins over 140 ps; slew fix: none over 130 ps; sign-off at 0ca2d91: slack and electrical passed; IR drop VDD 2.031% failed; run not ended),18.2,,10.8,5031,0,9463,027-outline-and-proof.rst
 027b0,scoter_rtr B0,B0 stopped in its first route (3753 markers after four calls; 2.25% changed before it),8.0,,5.8,,3753,,027-outline-and-proof.rst
+028,scoter_rtr,final with slew fix (grid M8 and M9 1.984 um every 6 um; sign-off slack and electrical pass; IR VDD 1.59% failed; whole sign-off not completed),16.4,,11.3,5216,0,9860,028-top-grid.rst
+028b0,scoter_rtr B0,B0 in its rounds (1.02% changed before the first route; first route clean in seven calls),-1.7,,5.9,,0,,028-top-grid.rst
