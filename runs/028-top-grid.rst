@@ -104,7 +104,11 @@ three jobs::
     PASS  slack        36 of 36 items passed, 2240 s
     PASS  parasitics   3 of 3 items passed, 2243 s
     PASS  power        4 of 4 items passed, 2462 s
-    ir, VDD (read from its report, VSS still running): 1.59% (at most 1.5), 11.1 mV at load_slew17953 (225.6, 38.07) um
+
+and from the IR check's VDD report (``ir/VDD.log``; VSS was still running)::
+
+    Worstcase IR drop: 1.11e-02 V
+    Percentage drop  : 1.59 %
 
 Setup is +16.4 ps at SS and hold +11.3 ps at FF (+23.3 ps at SS), and the
 worst slew is 129.9 ps at SS (``load_slew118743/A``). 
