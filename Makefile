@@ -30,7 +30,7 @@ SIGNOFF_CORES ?= 8
 CI_JOBS ?= 6
 CI_FUNCTION_CORES ?= 12
 CI_EARLY_CORES ?= 4
-CI_CHECKS := ci-function ci-model ci-port ci-equiv ci-early ci-constraints
+CI_CHECKS := ci-function ci-model ci-port ci-equiv ci-early ci-constraints ci-plan
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_CHECKS)
@@ -63,6 +63,20 @@ ci-constraints:
 	! python3 constraints/b0_sdc.py --check $(B0_SDC_CASES)/a0_no_transition.sdc:$(B0_SDC_CASES)/b0_good.sdc
 	@echo "ci-constraints: B0 constraints agree with A0's, and both bad cases fail"
 
+# make signoff and make handoff on a copy of the committed files, as dry
+# runs: every file that their makes ask for must have a rule, as in a clean
+# checkout
+CI_PLAN := $(CI)/plan
+ci-plan:
+	rm -rf $(CI_PLAN)
+	mkdir -p $(CI_PLAN)/tree
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(CI_PLAN)/tree
+	for goal in signoff handoff; do \
+	  $(MAKE) -C $(CI_PLAN)/tree --no-print-directory -n $$goal > $(CI_PLAN)/$$goal.log 2>&1 || \
+	    { grep -E '\*\*\*' $(CI_PLAN)/$$goal.log; echo "ci-plan: make $$goal fails on a clean checkout"; exit 1; }; \
+	done
+	@echo "ci-plan: make signoff and make handoff find every rule on a clean checkout"
+
 # constraints and taps of both levels before routing
 ci-early: ci-early-port ci-early-rtr
 
@@ -72,16 +86,16 @@ ci-early-port: port-place
 ci-early-rtr: $(RTR_NETLIST) $(PORT_NETLIST)
 	signoff run signoff/scoter_rtr.toml --early $(RTR_NETLIST) --out $(CI)/early-rtr -j $(CI_EARLY_CORES) $(CI_PORT_MODEL)
 
-.PHONY: ci ci-model ci-function ci-port ci-equiv ci-early ci-early-port ci-early-rtr ci-constraints
+.PHONY: ci ci-model ci-function ci-port ci-equiv ci-early ci-early-port ci-early-rtr ci-constraints ci-plan
 
 # Every level from a clean checkout to GDS, A0 and then its B0 ECO, with
 # the sign-off command on each and the project's own checks. A failure here
 # is the next work. The top is laid out against the partition's layout views
 # and signed off against views from the partition's sign-off extraction, so
 # the partition is signed off first, and each B0 ECO reads the parasitics of
-# its level's A0 run. The top's stages name the partition's views and the
-# top's netlist as they stand when make starts, so each is made by a make of
-# its own first.
+# its level's A0 run. The top's synthesis reads the partition's slow view
+# only when that exists as make starts, so the top is synthesized by a make
+# of its own after the views are made.
 signoff: port-gds port-views port-logic-netlist
 	signoff run signoff/scoter_port.toml -j $(SIGNOFF_CORES)
 	$(MAKE) port-signoff-views

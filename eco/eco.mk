@@ -50,6 +50,10 @@ $(ECO_PORT_VIEWS)/scoter_port.lef: $(ECO_PORT_VIEWS)/inputs.sha
 	done
 	python3 $(PORT_FLOW)/supply_pins.py --lef $@ --def $(ECO_PORT)/scoter_port.def || { rm -f $@; exit 1; }
 
+# The Liberty views come with the abstract.
+$(ECO_PORT_VIEWS)/scoter_port_slow.lib $(ECO_PORT_VIEWS)/scoter_port_typical.lib $(ECO_PORT_VIEWS)/scoter_port_fast.lib: \
+	$(ECO_PORT_VIEWS)/scoter_port.lef ;
+
 # the partition's B0 netlist without fillers and taps, for the top's gate-level runs
 $(ECO_PORT)/logic.sha: $(ECO_PORT)/scoter_port.odb $(PORT_FLOW)/logic_netlist.tcl FORCE
 	$(hash_inputs)

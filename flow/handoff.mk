@@ -54,15 +54,12 @@ ifneq ($(and $(B0_PORT_BUILD),$(B0_TOP_BUILD)),)
 $(eval $(call handoff_revision,b0,$(B0_PORT_BUILD),$(B0_TOP_BUILD),$(B0_PORT_SHIFT_SDC),$(B0_TOP_SHIFT_SDC)))
 endif
 
-# The top's stages take the partition's views and the top's netlist that
-# exist when make starts, and a provisional set where they don't. The
-# hand-off therefore makes them in turn, and names the real ones to the
-# make that builds the top.
-HANDOFF_TOP_INPUTS := PORT_LEF=$(PORT_VIEWS)/scoter_port.lef PORT_LIB=$(PORT_VIEWS)/scoter_port_slow.lib \
-	PORT_FAST_LIB=$(PORT_VIEWS)/scoter_port_fast.lib TOP_NETLIST=$(RTR_NETLIST) TOP_SDC=$(RTR_SDC)
+# The top's synthesis reads the partition's slow view only when that exists
+# as make starts, so the hand-off makes the views first and synthesizes the
+# top in a make of its own.
 handoff: port-gds port-views
 	$(MAKE) --no-print-directory synth-rtr
-	$(MAKE) --no-print-directory $(HANDOFF_TOP_INPUTS) handoff-folders
+	$(MAKE) --no-print-directory handoff-folders
 
 handoff-folders: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision)-scoter_port handoff-$(revision)-scoter_rtr)
 

@@ -21,7 +21,8 @@ BANK_MODEL := rtl/macros/fakeregfile_64x64.sv
 # order of the stages.
 TOP_BUILD_DIR := build/scoter_rtr
 TOP_STAGES := final/scoter_rtr route_eco route route_global cts groute
-TOP_LAYOUT := $(firstword $(shell ls -t $(foreach stage,$(TOP_STAGES),$(wildcard $(TOP_BUILD_DIR)/$(stage).odb)) 2>/dev/null))
+TOP_LAYOUT_FILES := $(foreach stage,$(TOP_STAGES),$(wildcard $(TOP_BUILD_DIR)/$(stage).odb))
+TOP_LAYOUT := $(if $(TOP_LAYOUT_FILES),$(firstword $(shell ls -t $(TOP_LAYOUT_FILES))))
 TOP_LAYOUT_DEF := $(TOP_LAYOUT:.odb=.def)
 TOP_STAGE := $(patsubst scoter_rtr,final,$(notdir $(basename $(TOP_LAYOUT))))
 TOP_FINAL_DEF := $(TOP_BUILD_DIR)/final/scoter_rtr.def

@@ -17,15 +17,16 @@ top_layout = taskset -c $(TOP_CPUS) env $(call run_layout,$(1),$(2))
 top_picture = taskset -c $(TOP_CPUS) $(call picture_run,$(1),$(2))
 $(TOP_BUILD)/%.odb $(TOP_BUILD)/%.png: THREADS = $(TOP_THREADS)
 
-# Partition views and top netlist; the provisional set stands in until the real ones exist
+# Partition views and top netlist
+# These are exported, so a make called from a recipe takes the parent's
+# values: each must name the file that its own rule makes.
 PORT_VIEWS ?= build/scoter_port/views
-PROVISIONAL := $(TOP_BUILD)/provisional
-PORT_LEF ?= $(firstword $(wildcard $(PORT_VIEWS)/scoter_port.lef) $(PROVISIONAL)/scoter_port.lef)
-PORT_LIB ?= $(firstword $(wildcard $(PORT_VIEWS)/scoter_port_slow.lib) $(PROVISIONAL)/scoter_port.lib)
+PORT_LEF ?= $(PORT_VIEWS)/scoter_port.lef
+PORT_LIB ?= $(PORT_VIEWS)/scoter_port_slow.lib
 PORT_FAST_LIB ?= $(PORT_VIEWS)/scoter_port_fast.lib
 PORT_GDS ?= build/scoter_port/final/scoter_port.gds
-TOP_NETLIST ?= $(firstword $(wildcard $(TOP_BUILD)/synth/scoter_rtr.v) $(PROVISIONAL)/scoter_rtr.v)
-TOP_SDC ?= $(if $(findstring $(PROVISIONAL),$(TOP_NETLIST)),$(PROVISIONAL)/scoter_rtr.sdc,constraints/scoter_rtr.sdc)
+TOP_NETLIST ?= $(TOP_BUILD)/synth/scoter_rtr.v
+TOP_SDC ?= constraints/scoter_rtr.sdc
 
 export PLATFORM_DIR TOP_BUILD PORT_LEF PORT_LIB PORT_FAST_LIB TOP_NETLIST TOP_SDC
 
@@ -117,6 +118,9 @@ $(TOP_FINAL)/scoter_rtr.odb: $(TOP_FINAL)/inputs.sha
 	@grep -E "^corner |^SLVT " $(TOP_BUILD)/vt_recovery.log
 	$(call top_layout,$(TOP_FLOW)/slew_fix.tcl,$(TOP_BUILD)/slew_fix.log)
 	@grep -E "^eco |^slew fix|^route eco" $(TOP_BUILD)/slew_fix.log
+
+# The final stage writes its extraction beside the database.
+$(TOP_FINAL)/scoter_rtr.spef: $(TOP_FINAL)/scoter_rtr.odb ;
 
 # GDS: the final DEF with the cells' and the partition's layouts merged in
 # by KLayout. The technology file lists the LEFs relative to the DEF's
