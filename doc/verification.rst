@@ -175,12 +175,14 @@ number of errors. A watchdog ends a run after 30,000 cycles.
      - one VC alone sending a 700-flit packet; VC 2 of N alone sending
        back-to-back 4-flit packets to E, then 1-flit packets, as fast as its
        credits allow; then VCs 0, 1 and 2 of N sending back-to-back 9-flit
-       packets to E, S and W, with credits returned at once; then a VC of
-       weight 0 against six VCs of weight 1 that keep one output busy
+       packets to E, S and W, with credits returned at once; then VCs 0 to
+       3 of N in the same way to E, S, W and LLC; then a VC of weight 0
+       against six VCs of weight 1 that keep one output busy
      - at least 2 flits a cycle over 200 cycles; 1.50 and 0.50 flits a cycle
        within 0.002 over 1,200 cycles; the three VCs together at least 3.45
-       flits a cycle over 900 cycles after 900 of warm-up; every packet of
-       the weight-0 VC leaves within 400 cycles
+       flits a cycle and each of the four at least 0.5, over 900 cycles
+       after 900 of warm-up; every packet of the weight-0 VC leaves within
+       400 cycles
      - 5, 12
    * - ``blocking``
      - VCs 0 and 1 of S wait for N, which returns them no credits, while VC 2
@@ -277,6 +279,12 @@ fails a copy in which VC 3 reads VC 0's bank 3 the wrong way at line 93
 (1.33 flits a cycle for VC 3 alone). A copy that inverts bit 0 of ``c`` in
 the line 75 subtraction gives 3.40 and fails, but one that widens its outer
 cast to three bits gives 3.48 and passes.
+
+A copy whose rotation stops, with the pointer's wrap condition at line 30
+inverted so that the pointer stays at 0, gives the three VCs 3.83 flits a
+cycle, more than the router, and passes that step. The four VCs of N that
+follow show it: with VC 0 always first, VCs 0 and 1 take 1.50 flits a cycle
+each and VCs 2 and 3 only 0.167, and the run fails.
 
 The mutants checks of the top at commit 151127c and of the partition in
 run 027 left these survivors:
@@ -393,6 +401,13 @@ reading:
   packets. The window of 1,200 cycles is a multiple of that period, so a
   router that keeps to the rules gives the rate exactly, and the 0.002
   allowed is less than 3 flits.
+* Four VCs of one input that stream 9-flit packets to four outputs share
+  the input's lanes, and how evenly depends on the order in which their
+  refills take the bank read ports, which rotates by one VC every cycle
+  (Scoter-RTR specification, Head window). In the ``onevc`` run the router
+  gives VCs 0 to 3 1.124, 1.070, 0.888 and 0.766 flits a cycle, and 1.000
+  each when the same traffic starts from reset. A fixed order with VC 0
+  first gives the last two 0.167. The bound of 0.5 lies between them.
 * Three VCs of one input that stream 9-flit packets to three outputs refill
   their windows from the same four banks, so the input's rate shows how the
   bank read ports are shared (Scoter-RTR specification, Head window). The

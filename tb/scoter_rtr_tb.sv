@@ -1388,6 +1388,45 @@ module scoter_rtr_tb;
     links.generate_vcs[NORTH] = '1;
   endtask
 
+  // Four VCs of one input stream 9-flit packets, each to an output of its
+  // own, so they share the input's four lanes. Their refills take the bank
+  // read ports in an order that rotates every cycle, so each VC keeps a
+  // fair part of the lanes.
+  task automatic four_vc_streams();
+    localparam int WARM_UP = 900;
+    localparam int WINDOW = 900;
+    localparam real LEAST = 0.5;
+    int targets [4] = '{EAST, SOUTH, WEST, LLC};
+    int start [4];
+    real rate;
+
+    links.generate_vcs[NORTH] = 6'b001111;
+    for (int v = 0; v < 4; v++) begin
+      links.stream_target[NORTH][v] = targets[v];
+      links.stream_length[NORTH][v] = 9;
+      links.credit_delay[targets[v]] = 0;
+    end
+    links.generate_on[NORTH] = 1'b1;
+    wait_cycles(WARM_UP);
+
+    for (int v = 0; v < 4; v++)
+      start[v] = links.delivered[NORTH][v];
+    wait_cycles(WINDOW);
+    for (int v = 0; v < 4; v++) begin
+      rate = real'(links.delivered[NORTH][v] - start[v]) / real'(WINDOW);
+      note($sformatf("VC %0d of four on one input: %0.3f flits per cycle", v, rate));
+      if (rate < LEAST)
+        fail($sformatf("VC %0d of four on one input sends %0.3f flits per cycle, expected at least %0.2f", v, rate,
+                       LEAST));
+    end
+
+    links.stop_traffic();
+    wait_delivered(600, "four VCs of one input");
+    for (int v = 0; v < 4; v++)
+      links.credit_delay[targets[v]] = 3;
+    links.generate_vcs[NORTH] = '1;
+  endtask
+
   task automatic run_one_vc();
     localparam int WINDOW = 200;
     real rate;
@@ -1414,6 +1453,7 @@ module scoter_rtr_tb;
     one_vc_packets(1, 0.5);
 
     one_input_streams();
+    four_vc_streams();
 
     // a VC of weight 0 against heavy VCs for one output keeps moving
     set_weight(32'h011111);
