@@ -111,3 +111,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 027b0,scoter_rtr B0,B0 stopped in its first route (3753 markers after four calls; 2.25% changed before it),8.0,,5.8,,3753,,027-outline-and-proof.rst
 028,scoter_rtr,final with slew fix (grid M8 and M9 1.984 um every 6 um; sign-off slack and electrical pass; IR VDD 1.59% failed; whole sign-off not completed),16.4,,11.3,5216,0,9860,028-top-grid.rst
 028b0,scoter_rtr B0,B0 in its rounds (1.02% changed before the first route; first route clean in seven calls),-1.7,,5.9,,0,,028-top-grid.rst
+029,scoter_port,routed (make signoff from an empty build folder; whole sign-off: PASS),19.6,,13.3,,0,7294,029-make-signoff.rst
+029b0,scoter_port B0,B0 on run 029 (make signoff; whole sign-off: PASS),19.6,,7.9,,0,7297,029-make-signoff.rst
+029,scoter_rtr,final with slew fix (make signoff; every stage as run 028; sign-off not ended at landing),13.8,,10.9,5216,,,029-make-signoff.rst
