@@ -76,6 +76,20 @@ on 15 cores with 47 GB of memory.
      - started at 01:41 UTC on 2026-12-27, not ended when this was
        written
 
+From the sign-off reports of the partition (``signoff run
+signoff/scoter_port.toml -j 8``, then ``signoff/scoter_port_b0.toml``)::
+
+    PASS  bench        15 of 15 items passed, 551 s
+    PASS  slack        36 of 36 items passed, 682 s
+    PASS  gatesim      24 of 24 items passed, 965 s
+    PASS  mutants      2 of 2 items passed, 1125 s
+    PASS  ir           2 of 2 items passed, 1268 s
+    SIGNOFF PASS scoter_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS scoter_port_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top's final picture of this run is byte for byte that of run 028
+(``runs/028-top-grid.png``), so it is not committed again.
+
 Every stage of the top gave run 028's figures, so the layout repeats
 exactly at five threads, and sign-off is expected to read run 028's
 figures again, including the open static drop on VDD (1.59% against
