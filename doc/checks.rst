@@ -223,15 +223,18 @@ B0 ECO estimate
 
 The estimate loads the level's final DEF with its parasitics at SS and FF,
 the A0 constraints, and then the B0 margins: 10 ps of hold uncertainty on
-every clock and a 100 ps transition limit on the data nets. It repairs
-slew first and hold second, on a scratch copy that is never saved, and
-counts the instances that were added or resized. The parasitics are those of
-the sign-off run that read this very DEF, found by its hash, and otherwise
-the layout's own extraction, which is the same at every corner. New nets
-have no extracted wires, and the cells that legalization would move are not
-counted, so the figure is a lower bound of the real ECO. On the current
-partition the B0 margins leave hold positive before repair (8.6 ps at FF)
-and 199 pins over 100 ps, so the work is nearly all slew repair.
+every clock and a 100 ps transition limit on the data nets. On a scratch
+copy that is never saved, it takes the level's own ECO steps up to the
+first route (``eco/common.tcl``, ``flow/common/route_repeaters.tcl``):
+hold repair where an end misses, four passes that move each driver of a
+pin over the limit to the next larger size, and then repeaters for the
+pins still over, at the middle of their routed wires at the top and by the
+layout tool's slew repair in the partition. It counts the instances that
+were added or resized. The parasitics are those of the sign-off run that
+read this very DEF, found by its hash, and otherwise the layout's own
+extraction, which is the same at every corner. The ECO's later rounds,
+which route the changed nets and repair again on their new wires, are not
+modelled, so the figure is a lower bound of the real ECO.
 
 B0 ECO changes
 ==============

@@ -107,7 +107,7 @@ checks-flat:
 
 # B0 ECO estimate on each routed level
 eco_env = CHECK_MACRO_LEFS="$(2)" CHECK_MACRO_LIBS_SS="$(3)" CHECK_MACRO_LIBS_FF="$(4)" CHECK_DEF=$(1) CHECK_SDC=$(5) \
-	CHECK_DATA_TRANSITION=100 CHECK_HOLD_UNCERTAINTY=10
+	CHECK_DATA_TRANSITION=100 CHECK_HOLD_UNCERTAINTY=10 CHECK_REPEATERS=$(6)
 eco_spef = $(CHECK_FLOW)/parasitics.py --def $(1) --runs 'build/signoff/$(2)*' --netlist $(3) --spef $(4)
 eco_run = if spefs=$$(python3 $(call eco_spef,$(1),$(2),$(3),$(4))); then set -- $$spefs; \
 	  $(5) CHECK_SPEF_SS=$$1 CHECK_SPEF_FF=$$2 $(CHECK_LAYOUT) $(CHECK_FLOW)/eco_estimate.tcl > $(CHECKS)/eco/$(2).log 2>&1; \
@@ -117,8 +117,8 @@ PORT_MACROS := $(ASAP7)/lef/fakeregfile_64x64.lef
 TOP_MACROS := $(PORT_MACROS) build/scoter_port/views/scoter_port.lef
 TOP_MACRO_SS := $(BANK_LIB) build/scoter_port/views/scoter_port_slow.lib
 TOP_MACRO_FF := $(BANK_LIB) build/scoter_port/views/scoter_port_fast.lib
-PORT_ECO_ENV = $(call eco_env,$(PORT_FINAL_DEF),$(PORT_MACROS),$(BANK_LIB),$(BANK_LIB),constraints/scoter_port.sdc)
-TOP_ECO_ENV = $(call eco_env,$(TOP_FINAL_DEF),$(TOP_MACROS),$(TOP_MACRO_SS),$(TOP_MACRO_FF),constraints/scoter_rtr.sdc)
+PORT_ECO_ENV = $(call eco_env,$(PORT_FINAL_DEF),$(PORT_MACROS),$(BANK_LIB),$(BANK_LIB),constraints/scoter_port.sdc,repair)
+TOP_ECO_ENV = $(call eco_env,$(TOP_FINAL_DEF),$(TOP_MACROS),$(TOP_MACRO_SS),$(TOP_MACRO_FF),constraints/scoter_rtr.sdc,routes)
 
 checks-eco:
 	@mkdir -p $(CHECKS)/eco

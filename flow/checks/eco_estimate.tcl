@@ -70,10 +70,26 @@ puts [format "eco B0 before repair: hold %.1f ps (SS) %.1f ps (FF), hold endpoin
   [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF] \
   [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
 
-# Repair on the extracted wires. Nets that the repair makes have no wires,
-# so the counts stand for the ECO's size, not its exact cells.
-repair_design -max_utilization 100
-repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 100
+# The level's ECO steps on the extracted wires, without its routes: hold
+# repair, drivers to larger sizes, then repeaters (on the routed wires at
+# the top, by the layout tool's slew repair in the partition). Nets that
+# the repair makes have no wires, so the counts stand for the ECO's size,
+# not its exact cells.
+source eco/common.tcl
+source flow/common/route_repeaters.tcl
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 0 -allow_setup_violations -max_buffer_percent 100
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach pass {1 2 3 4} {
+  puts "eco transition: [stronger_drivers] drivers to a larger size"
+}
+if {$::env(CHECK_REPEATERS) eq "routes"} {
+  puts "eco transition: [repeaters_on_routes] repeaters on routed wires"
+} else {
+  repair_design -max_utilization 100
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set added 0
 set resized 0
