@@ -18,7 +18,7 @@ def sha256(path):
 
 
 def signoff_run(layout, pattern, netlist):
-    """The newest sign-off run that read this DEF, with its netlist and figures."""
+    """The newest sign-off run that judged this DEF, with its netlist and figures."""
     if not os.path.exists(layout):
         return None
     want = sha256(layout)
@@ -28,7 +28,10 @@ def signoff_run(layout, pattern, netlist):
             continue
         with open(report) as handle:
             data = json.load(handle)
-        if data.get("inputs", {}).get(layout) != want:
+        # A B0 run reads its A0 DEF too, as the start of its frozen
+        # checks, but only the run that judges this layout reads its GDS.
+        inputs = data.get("inputs", {})
+        if inputs.get(layout) != want or os.path.splitext(layout)[0] + ".gds" not in inputs:
             continue
         spef = {corner: os.path.join(folder, "parasitics", "%s.spef" % corner) for corner in ("SS", "TT", "FF")}
         if not all(os.path.exists(path) for path in spef.values()):
