@@ -64,7 +64,12 @@ report_eco transition
 report_changes $snapshot
 
 # setup recovery
-repair_timing -setup -sequence {size}
+# Two ends miss by under 2 ps with the partition's B0 views: a partition
+# output behind two small buffers, and a crossbar select behind a chain of
+# three. Sizes alone leave them, so buffers may also go and cells may take
+# a faster flavour.
+set setup_moves {size unbuffer vt_swap}
+repair_timing -setup -sequence $setup_moves
 report_eco setup
 report_changes $snapshot
 
@@ -79,7 +84,7 @@ report_changes $snapshot
 # again, so the rounds go on until none is over, four at most.
 foreach round {1 2 3 4} {
   if {[pins_over_limit] == 0} break
-  repeater_round "round $round" $round 15 $eco_bottom_layer $eco_top_layer $final/eco_last $route_options
+  repeater_round "round $round" $round 15 $eco_bottom_layer $eco_top_layer $final/eco_last $route_options $setup_moves
 }
 report_changes $snapshot
 set_max_transition 100 [current_design]

@@ -71,9 +71,10 @@ proc repeaters_on_routes {} {
 }
 
 # One round on the routed design: drivers grow, pins still over get
-# repeaters on their routed wires, sizes keep setup at the margin, and the
-# changed nets are routed again and extracted whole (eco/common.tcl).
-proc repeater_round {label step setup_margin bottom top prefix route_options} {
+# repeaters on their routed wires, setup repair with SETUP_MOVES keeps the
+# margin, and the changed nets are routed again and extracted whole
+# (eco/common.tcl).
+proc repeater_round {label step setup_margin bottom top prefix route_options {setup_moves size}} {
   set snapshot [layout_snapshot]
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -81,7 +82,7 @@ proc repeater_round {label step setup_margin bottom top prefix route_options} {
   puts "$label: [repeaters_on_routes] repeaters on routed wires"
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   if {[sta::worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence {size}
+    repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves
   }
   report_eco "$label, repaired"
   route_changes $snapshot $step $bottom $top $prefix $route_options {SS FF}
