@@ -27,14 +27,6 @@ set left_column [[[ord::get_db_block] findInst u_port_s] getBBox]
 set channel_x [expr {double([$left_column xMax]) / [[ord::get_db_tech] getDbUnitsPerMicron] + 2.3}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset $channel_x -number_of_straps 1 \
   -nets VSS -snap_to_grid
-# The same rows stop 2 um short of E and CORE, and the next VDD strap to the
-# right of the one at their left end lies past them, over the partitions'
-# halo: without more, their last 9 um of VDD rail would be fed from one end.
-# One more VDD strap runs just inside the rows' right end.
-set right_column [[[ord::get_db_block] findInst u_port_e] getBBox]
-set channel_right [expr {double([$right_column xMin]) / [[ord::get_db_tech] getDbUnitsPerMicron] - 2.3}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset $channel_right -number_of_straps 1 \
-  -nets VDD -snap_to_grid
 # M8 and M9 carry no signals, and at the kit's 0.4 ohm a square they set
 # most of the static drop between the bumps. Each takes the deck's widest
 # strap (2 um) at its least spacing to a long edge (1 um), a third of the

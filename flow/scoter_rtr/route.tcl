@@ -13,6 +13,28 @@ foreach settings {FLOW_TOOL_SETTINGS TOP_TOOL_SETTINGS} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_max_transition 100 [current_design]
 
+# VDD strap near the right end of the channel's rows
+# The rows in the channel between the left column and E and CORE stop 2 um
+# short of the right column, and the regular VDD strap past them stands
+# over the partitions' halo, so their VDD rails get one more strap between
+# the channel's second VSS strap and their right end. It stands 4.4 um
+# from the right column, clear of the turns into that column's pins. It
+# is drawn once the clock tree stands: drawn with the rest of the grid,
+# its stacked vias changed the placement, and the tree built on that
+# placement put the top's registers 60 ps ahead of the partitions' (run
+# 030).
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing
+define_pdn_grid -name channel_end -voltage_domains CORE
+set right_column [[[ord::get_db_block] findInst u_port_e] getBBox]
+set channel_end [expr {double([$right_column xMin]) / [[ord::get_db_tech] getDbUnitsPerMicron] - 4.4}]
+add_pdn_stripe -grid channel_end -layer M7 -width 0.544 -pitch 10.8 -offset $channel_end -number_of_straps 1 \
+  -nets VDD -snap_to_grid
+add_pdn_connect -grid channel_end -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid channel_end -layers {M7 M8} -cut_pitch 0.080
+pdngen
+check_power_grid -net VDD
+
 # Estimates on global routes follow the extraction rules, so that the
 # repair and the judgement below see what extraction will find.
 set_extraction_rules_file $platform/rcx_patterns.rules
