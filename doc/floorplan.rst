@@ -522,10 +522,19 @@ each M6 strap in pieces, one around each M5 strap. With whole straps each
 partition's 57.9 mA entered at fourteen points and read 2.92% at the top
 (run 016).
 
-The grid is built before the edge pins move clear of the straps, so the
-last rails under the core port's pins along the notch lost their stacked
-vias under the last M7 straps (the last VSS rail has none east of
-x = 374.4 um). That rail reads 3.27% (run 016). Building the grid again
-after the pin moves restores the vias, but it moved the placement enough
-to cost the top 166 ps of setup in the flow (run 017), so it was left
-open.
+The grid is built once, the edge pins move clear of its straps, and it is
+built again, because pdngen leaves out a stacked via wherever a pin
+stands. Built only once, it left the last VSS rail under the core port's
+pins along the notch without vias east of x = 374.4 um, and that rail read
+3.27% (run 016).
+
+The channel between the left column and E and CORE holds rows 11 um long
+that end 2 um short of the right column. The regular M7 pitch puts a VDD
+strap near their left end and a VSS strap near their middle, so two more
+straps serve them: a VSS strap just inside their left end, and a VDD strap
+4.4 um from the right column. Without the VDD one, the last 9 um of each
+VDD rail there were fed from the left alone, and the rows at the channel's
+foot, where the crossing repeaters stand, read 1.59% on VDD (run 028). The
+VDD strap is drawn by the route stage, after the clock tree: drawn with the
+rest of the grid, its stacked vias changed the placement, and the tree
+built on that placement missed timing (run 030).

@@ -1,0 +1,125 @@
+==============================================================
+030 to 032: a VDD strap at the channel's right end, at the top
+==============================================================
+
+Run 028's top failed sign-off's static drop on VDD at 1.59% (11.1 mV)
+against the top's 1.5%, at (225.6, 38.07) um, at the right end of the
+channel's rows just below E's corner. Those rows stop 2 um short of the
+right column, and the regular VDD strap past them stands over the
+partitions' halo, so the last 9 um of each VDD rail there were fed from
+the strap at x = 216.656 um alone. The channel's foot holds 211 cells in
+its lowest 5 um, the most of any 5 um of the channel, since the crossing
+repeaters stand there. These runs add one VDD strap on M7 over those rows
+and lay the top out again from its grid stage (030) or its route stage
+(031, 032). RTL, constraints, partition and synthesis are those of run
+029.
+
+Run 030: the strap drawn with the grid
+======================================
+
+Commit bbb6bee added the strap to the grid stage, just inside the rows'
+right end (225.344 to 225.888 um). Its stacked vias changed the placer's
+congestion estimate, and the clock tree built on the new placement came
+out differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS setup, FF hold)
+     - run 029
+     - run 030
+   * - tree, after repair
+     - +2.8 ps, +3.7 ps
+     - -21.0 ps, -2.9 ps
+   * - top registers' clock arrival at SS (flat timing)
+     - 510.7 to 532.1 ps
+     - 439.4 to 483.7 ps
+   * - partitions' registers' clock arrival at SS
+     - 493.6 to 595.5 ps
+     - 480.4 to 564.4 ps
+   * - final, flow
+     - +13.8 ps, +10.9 ps
+     - -18.2 ps (64 ends), +10.2 ps
+   * - flat timing, flow extraction
+     - +15.5 ps, +9.8 ps
+     - -41.3 ps, -30.7 ps
+
+The port budgets count from the registers' mean clock arrival, so with the
+top's registers 60 ps earlier against the partitions' the outputs of S
+missed in the flow (``s_out_data[60]``, -18.2 ps) and the link inputs of E
+missed flat (``e_in_vc[0]`` to ``u_port_e/u_input.rx_rank[6]``, -41.3 ps).
+
+Runs 031 and 032: the strap drawn after the tree
+================================================
+
+The grid stage is back as it was, so placement and tree are those of run
+029 (tree +2.8 ps and +3.7 ps again), and the route stage draws the strap
+as a grid of its own over the existing one before global routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 031, strap 2.3 um from E
+     - run 032, strap 4.4 um from E
+   * - strap
+     - 225.344 to 225.888 um
+     - 223.232 to 223.776 um
+   * - global route: overflow, setup at SS
+     - 4,786, -89.4 ps
+     - 4,411, -270.7 ps
+   * - route stage end, SS setup on the whole extraction
+     - -18.7 ps (50 ends)
+     - -10.5 ps (11 ends)
+   * - route_eco, SS setup and FF hold
+     - -9.3 ps, +9.5 ps
+     - +10.1 ps, +10.7 ps
+   * - final, SS setup and FF hold, pins over 140 ps
+     - -9.3 ps (1 end), +9.5 ps, none
+     - +10.1 ps, +10.7 ps, none
+   * - SLVT share
+     - 24.0%
+     - 24.0% (18,465 of 76,939)
+
+Run 031's last miss was a grant path into E
+(``u_alloc.g_input[1].u_input.grant_count[14]`` to ``u_port_e``), whose
+cells were already SLVT at their largest useful sizes. Run 032 moved the
+strap 2.1 um left, between the channel's second VSS strap and the rows'
+end, clear of the turns into E's and CORE's pins, and met timing. A third
+layout with the strap only over the channel's foot (36 to 46 um) was
+started beside run 032 and stopped once run 032 had met timing.
+
+Sign-off's power and IR checks on run 031's layout
+(``--only power,ir``)::
+
+    PASS  power        4 of 4 items passed, 1010 s
+    FAIL  ir           2 of 3 items passed, 2292 s
+            fail pending/drop/VDD: nothing fails under the pending row scoter_rtr:ir:drop/VDD: remove the row
+
+    Worstcase IR drop: 7.52e-03 V
+    Percentage drop  : 1.07 %
+
+VDD fell from 1.59% to 1.07%, VSS passed, and the worst point moved to
+the strip below S (113.2, 36.99 um). The pending row was then removed.
+
+Run 032's sign-off
+==================
+
+The whole sign-off of run 032's top, alone at five jobs with
+``--record``, was running when this record was written. The checks that
+had ended passed::
+
+    PASS  size         2 of 2 items passed, 108 s
+    PASS  design       14 of 14 items passed, 114 s
+    PASS  structure    7 of 7 items passed, 114 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  bench        16 of 16 items passed, 295 s
+    PASS  coverage     3 of 3 items passed, 347 s
+    PASS  placement    4 of 4 items passed, 369 s
+    PASS  rtl          6 of 6 items passed, 556 s
+    PASS  crossings    7 of 7 items passed, 899 s
+    PASS  gatesim      24 of 24 items passed, 1481 s
+    PASS  lvs          7 of 7 items passed, 2197 s
+    PASS  mutants      2 of 2 items passed, 2244 s
+
+Not run on run 032: the top's B0 to its end and its sign-off.
