@@ -22,10 +22,7 @@ a failure with its reason, never as a pass.
 Checks
 ======
 
-The results below come from ``make checks`` on the partition's final
-layout of run 008 (signed off) and on the routed top of run 010, with the
-SLVT share and the B0 estimate of the top read again after its SLVT
-recovery (run 012).
+Each result below names the run it comes from.
 
 .. list-table::
    :header-rows: 1
@@ -111,9 +108,10 @@ recovery (run 012).
        cell area, at each level
      - either limit; a level without a routed layout;
        ``eco_estimate_bad.txt`` (6.25% changed, 8.5% hold area)
-     - fail at the top: 8,105 added and 4,634 resized of 66,707, 19.10%,
-       nearly all for slew, hold buffers 1.35% (run 012); partition 0.36%
-       (117 added, 93 resized of 58,561), hold buffers 4.19%
+     - pass (run 032): top 69 added and 415 resized of 76,948, 0.63%,
+       hold buffers 3.86%, on the flow's copy of sign-off's extraction;
+       partition 10 added and 44 resized of 55,357, 0.10%, hold buffers
+       2.29%
    * - B0 ECO changes
      - each level's A0 and B0 final DEFs, the cells' LEFs
      - at most 4% of the A0 instances added, resized, moved or removed,
@@ -132,9 +130,10 @@ recovery (run 012).
      - negative slack, a level timed on the layout tool's own extraction, or
        a top without parasitics; a partition layout that no extraction
        belongs to
-     - fail, setup -38.9 ps (func, SS, a lane from Core to W); hold +29.9 ps
-       at SS and +10.7 ps at FF; shift passes; rclk registers of all levels
-       within 122.9 ps of each other (run 021)
+     - fail on run 032, since no whole sign-off of its top had ended: on
+       the flow's extraction setup +5.3 ps (func, SS, an N link input into
+       N) and hold +9.7 ps at FF; rclk registers of all levels within
+       102.1 ps of each other
    * - Liberty against a rebuild (``make checks-liberty``)
      - the Liberty files of a received hand-off folder, and of the same
        folder under ``build/handoff`` as this checkout builds it
