@@ -106,9 +106,11 @@ Run 032's sign-off
 ==================
 
 The whole sign-off of run 032's top, alone at five jobs with
-``--record``, was running when this record was written. The checks that
-had ended passed::
+``--record``, started at 06:27 UTC and was still running when this record
+was written; its DRC had checked 134 of 441 windows by 07:40. The checks
+that had ended passed::
 
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 108 s
     PASS  design       14 of 14 items passed, 114 s
     PASS  structure    7 of 7 items passed, 114 s
@@ -121,5 +123,32 @@ had ended passed::
     PASS  gatesim      24 of 24 items passed, 1481 s
     PASS  lvs          7 of 7 items passed, 2197 s
     PASS  mutants      2 of 2 items passed, 2244 s
+    PASS  parasitics   3 of 3 items passed, 4853 s
+    PASS  electrical   13 of 13 items passed, 4854 s
+    PASS  slack        36 of 36 items passed, 4855 s
+    PASS  corners      11 of 11 items passed, 4856 s
 
-Not run on run 032: the top's B0 to its end and its sign-off.
+Sign-off reads setup +13.1 ps at SS and hold +12.1 ps at FF (+23.2 ps at
+SS) in the functional mode, and the worst slew is 129.9 ps at SS
+(``hold65143/A``). A run of the power, IR, slack and electrical checks
+alone was started beside it at 07:41 to have the drop before this record
+was written, and had not ended either.
+
+Own checks on run 032: the B0 estimate passes (top 69 added and 415
+resized of 76,948 instances, 0.63%; partition 0.10%), SLVT 24.0%, hold
+buffers 3.87%. Flat timing on the flow's extraction reads +5.3 ps of setup
+at SS (``n_in_vc[2]`` to ``u_port_n/u_input.rx_rank[6]``) and +9.7 ps of
+hold at FF, with the rclk registers of all levels within 102.1 ps of each
+other (the top's 512.8 to 533.5 ps, as in run 029); the check stays open
+until sign-off's extraction of a whole top run exists.
+
+The top's B0 on this A0 starts at setup -3.8 ps at SS on two ends and 554
+pins over 99 ps. Drivers and repeaters changed 577 instances, and the
+setup step then read -44.0 ps and moved 277 cells. Trials of that step
+alone with sizes only, and with sizes and faster flavours, read -44.0 ps
+too and moved 288, so the setup step, not its wider set of moves, is
+what goes wrong on this layout. The B0 was stopped in its first route's
+third call to leave the memory to the sign-off.
+
+Not run on run 032: the top's B0 to its end and its sign-off, scan shift,
+the X check, utilization, channels and power sources.

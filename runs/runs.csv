@@ -117,4 +117,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 030,scoter_rtr,final (VDD strap at the channel's right end drawn by the grid stage; new placement and tree; flat -41.3 ps),-18.2,,10.2,4011,,,030-channel-strap.rst
 031,scoter_rtr,final (strap drawn after the tree 2.3 um from E; sign-off power and IR only: VDD 1.07%),-9.3,,9.5,4786,,,030-channel-strap.rst
 032b,scoter_rtr,route_eco round 3 (strap over the channel's foot only; stopped),4.0,,,5515,,,030-channel-strap.rst
-032,scoter_rtr,final (strap drawn after the tree 4.4 um from E; whole sign-off running at landing),10.1,,10.7,4411,,,030-channel-strap.rst
+032,scoter_rtr,final (strap drawn after the tree 4.4 um from E; sign-off slack +13.1 and +12.1 ps; whole run not ended at landing),10.1,,10.7,4411,,,030-channel-strap.rst
