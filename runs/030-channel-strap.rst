@@ -132,7 +132,8 @@ Sign-off reads setup +13.1 ps at SS and hold +12.1 ps at FF (+23.2 ps at
 SS) in the functional mode, and the worst slew is 129.9 ps at SS
 (``hold65143/A``). A run of the power, IR, slack and electrical checks
 alone was started beside it at 07:41 to have the drop before this record
-was written, and had not ended either.
+was written. Its power check passed at 08:09 (4 of 4 items); its IR check
+had not reported when this record was written.
 
 Own checks on run 032: the B0 estimate passes (top 69 added and 415
 resized of 76,948 instances, 0.63%; partition 0.10%), SLVT 24.0%, hold
