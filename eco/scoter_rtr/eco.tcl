@@ -64,10 +64,10 @@ report_eco transition
 report_changes $snapshot
 
 # setup recovery
-# Two ends miss by under 2 ps with the partition's B0 views: a partition
-# output behind two small buffers, and a crossbar select behind a chain of
-# three. Sizes alone leave them, so buffers may also go and cells may take
-# a faster flavour.
+# With the partition's B0 views, two ends of run 029's A0 missed by 1.9 ps:
+# a partition output behind two small buffers, and a crossbar select behind
+# a chain of three. Sizes alone left them, so buffers may also go and cells
+# may take a faster flavour.
 set setup_moves {size unbuffer vt_swap}
 repair_timing -setup -sequence $setup_moves
 report_eco setup
